@@ -97,8 +97,16 @@ module mokolo_scl
   ring_word_t rsp_pop_word;
   logic rsp_empty;
 
+  logic cmd_ring_ready;
+  logic cmd_core_ready;
+  logic rsp_ring_ready;
+  logic rsp_core_ready;
   logic ring_fifo_ready;
   logic core_fifo_ready;
+
+  // both FIFOs must have left their reset hold
+  assign ring_fifo_ready = cmd_ring_ready & rsp_ring_ready;
+  assign core_fifo_ready = cmd_core_ready & rsp_core_ready;
 
   assign ring_in_frame.valid = ring_in_valid;
   assign ring_in_frame.kind = ring_in_kind;
@@ -131,14 +139,14 @@ module mokolo_scl
     .wr_clk          (ring_clk),
     .wr_rst_n        (ring_side_rst_n),
     .wr_peer_rst_n   (core_rst_in_ring_n),
-    .wr_ready        (ring_fifo_ready),
+    .wr_ready        (cmd_ring_ready),
     .wr_en           (cmd_push),
     .wr_data         (cmd_push_word),
     .wr_full         (cmd_full),
     .rd_clk          (clk),
     .rd_rst_n        (core_rst_n),
     .rd_peer_rst_n   (ring_rst_in_core_n),
-    .rd_ready        (core_fifo_ready),
+    .rd_ready        (cmd_core_ready),
     .rd_en           (cmd_pop),
     .rd_data         (cmd_pop_word),
     .rd_empty        (cmd_empty)
@@ -150,14 +158,14 @@ module mokolo_scl
     .wr_clk          (clk),
     .wr_rst_n        (core_rst_n),
     .wr_peer_rst_n   (ring_rst_in_core_n),
-    .wr_ready        (),
+    .wr_ready        (rsp_core_ready),
     .wr_en           (rsp_push),
     .wr_data         (rsp_push_word),
     .wr_full         (rsp_full),
     .rd_clk          (ring_clk),
     .rd_rst_n        (ring_side_rst_n),
     .rd_peer_rst_n   (core_rst_in_ring_n),
-    .rd_ready        (),
+    .rd_ready        (rsp_ring_ready),
     .rd_en           (rsp_pop),
     .rd_data         (rsp_pop_word),
     .rd_empty        (rsp_empty)
