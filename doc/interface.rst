@@ -54,25 +54,25 @@ s_axis_tuser         in    first beat of a picture
 Write master (AXI4 write channels, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================== ===== =====================================================
-port                     dir   value
-======================== ===== =====================================================
-m_axi_awvalid, awready   out/in address handshake
-m_axi_awid[3:0]          out   plane: 0 luma, 1 Cb, 2 Cr
-m_axi_awaddr[39:0]       out   start address, a multiple of 16
-m_axi_awlen[7:0]         out   beats less one, at most 15
-m_axi_awsize[2:0]        out   4 (16 bytes)
-m_axi_awburst[1:0]       out   1 (INCR)
-m_axi_awcache[3:0]       out   3 (normal, bufferable)
-m_axi_awprot[2:0]        out   0
-m_axi_wvalid, wready     out/in data handshake
-m_axi_wdata[127:0]       out   eight output samples in 16-bit containers
-m_axi_wstrb[15:0]        out   the bytes of the burst's own samples
-m_axi_wlast              out   last beat of a burst
-m_axi_bvalid, bready     in/out response handshake
-m_axi_bid[3:0]           in    above 2 is an error
-m_axi_bresp[1:0]         in    other than 0 is an error
-======================== ===== =====================================================
+======================== ====== =====================================================
+port                     dir    value
+======================== ====== =====================================================
+m_axi_awvalid, awready   out/i   address handshake
+m_axi_awid[3:0]          out    plane: 0 luma, 1 Cb, 2 Cr
+m_axi_awaddr[39:0]       out    start address, a multiple of 16
+m_axi_awlen[7:0]         out    beats less one, at most 15
+m_axi_awsize[2:0]        out    4 (16 bytes)
+m_axi_awburst[1:0]       out    1 (INCR)
+m_axi_awcache[3:0]       out    3 (normal, bufferable)
+m_axi_awprot[2:0]        out    0
+m_axi_wvalid, wready     out/i   data handshake
+m_axi_wdata[127:0]       out    eight output samples in 16-bit containers
+m_axi_wstrb[15:0]        out    the bytes of the burst's own samples
+m_axi_wlast              out    last beat of a burst
+m_axi_bvalid, bready     in/ou   response handshake
+m_axi_bid[3:0]           in     above 2 is an error
+m_axi_bresp[1:0]         in     other than 0 is an error
+======================== ====== =====================================================
 
 ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low while the core domain is in reset. Outside
 reset, ``m_axi_bready`` is high. Each channel follows the AXI4 rules: a valid signal, once high, stays high
