@@ -176,10 +176,22 @@ e4    write data, per-sum mask and address have crossed the spine, and the bank 
 ===== ==========================================================================================
 
 Read to write-back is three cycles, and up to three writes to a word are in flight. Forwarding is per 21-bit
-sum, by the write mask, newest first. Only the one-cycle case, from the write-back register into the adder,
-stays in the add cycle. An initialise writes its sums with no read. An accumulate reads, adds and writes
+sum, by the write mask, newest first. The bank returns the old word when a read and a write of the same word
+fall on one edge, so each port keeps its last write one more cycle in a last-write register. At e2 the read
+register takes the bank's data overlaid, where the word matches and the mask is set, first by the last-write
+register (the write the bank performed on the edge that sampled this read, from the update issued three cycles
+earlier) and then by the write-back register (issued two cycles earlier). At e3 each sum takes the write-back
+register (issued one cycle earlier) where its word matches and its mask is set, and the read register
+otherwise. Only this one-cycle case stays in the add cycle. The model of the update pipeline (Verification)
+showed that the last-write register is needed. An initialise writes its sums with no read. An accumulate reads, adds and writes
 back. A finish reads and adds, sends the sums to the output stage and writes nothing. An only-tap update
 sends its products to the output stage directly.
+
+Two output rows can finish on one input row at the bottom edge of a plane, where both tap sets clamp to the
+last row. The issue stage then sends the entry to the output stage as two, in row order, and holds the
+upstream units for the extra cycle. The vertical stage never starts an output row at or beyond the plane's
+output height. An only-tap update cannot occur in a picture that keeps the setup rules, but it is handled, so
+that a picture with a broken setup still ends.
 
 All stalls happen ahead of e0. The engine's issue stage holds every upstream unit for a cycle when a memory
 test access takes its slot, and when the output stage has no credit left for a finish. The stages after it
@@ -386,6 +398,20 @@ part                                           budget
 top mesh on M8 and M9 with its via stacks      8 mV
 lower grid, M1 to M7, and the macro hookup     13 mV
 ============================================== ========
+
+Verification
+------------
+
+The slot protocol and the update pipeline of the partial-sum engine are model-checked in Murphi
+(``make model``). The slot protocol model generates the updates of the vertical stage for every legal
+setup at a reduced size and checks ownership, order and that every picture ends with all slots free. It also
+shows that a vertical step below 2.0 puts two rows of one slot into one input row. The update pipeline model
+runs one port and its bank edge by edge and checks every finish and test read against a reference. Each model
+is run beside variants with a known fault, each of which must fail. Their sizes, results and what they leave
+out are recorded with the models.
+
+The reference model (``model/scl_model.py``) is bit-exact to the number formats, and the self-checking
+testbench has its own reference, written separately from the RTL.
 
 ECO revision
 ------------

@@ -1,13 +1,13 @@
 -- positions in 1/FRAC of an input row, so V_STEP 2.0 is 2*FRAC
 const
-  FRAC : 2;
-  STEP_MIN : 4;
-  STEP_MAX : 16;
-  INIT_MAX : 7;
+  FRAC : 4;
+  STEP_MIN : 8;
+  STEP_MAX : 32;
+  INIT_MAX : 15;
   SB_ROWS_Y : 8;
   SB_ROWS_C : 4;
-  SRC_H_MAX : 16;
-  DST_H_MAX : 8;
+  SRC_H_MAX : 24;
+  DST_H_MAX : 12;
   SEGMENTS : 2;
   PLANES : 2;
 
@@ -38,6 +38,7 @@ type
 
 var
   running : boolean;
+  choosing : boolean;
 
   -- setup
   v_step : step_t;
@@ -60,6 +61,7 @@ var
 
   -- reference
   next_done : array [plane_t] of array [seg_t] of out_t;
+  finished : 0..2;
 
 function sb_height(p : plane_t) : row_t;
 begin
@@ -113,14 +115,15 @@ begin
       undefine sl;
       sl.busy := false;
     case OP_ONLY:
-      if sl.busy then error "only tap on a busy slot"; endif;
-      assert tap = 0 & taps = 1 "only tap with more taps";
+      -- a one-row tap set needs SRC_H = 2, which no legal DST_H allows
+      error "only tap in a legal picture";
     endswitch;
   endalias;
 
   if op = OP_FINISH | op = OP_ONLY then
     assert j = next_done[p][n] "rows of a segment finish out of order";
     next_done[p][n] := next_done[p][n] + 1;
+    finished := finished + 1;
   endif;
 end;
 
@@ -129,19 +132,19 @@ procedure vertical_row(p : plane_t; n : seg_t; r : row_t);
 var
   j : out_t;
   pos : pos_t;
-  reached : 0..DST_H_MAX;
-  prev : out_t;
+  used : array [slot_t] of boolean;
   op : op_t;
 begin
   j := vcur[p].row;
   pos := vcur[p].pos;
-  reached := 0;
-  prev := 0;
+  for s : slot_t do used[s] := false; endfor;
+  finished := 0;
   while j < dst_h[p] & first_tap(pos) <= r do
     if r <= last_tap(pos, p) then
-      if reached > 0 & j % 2 = prev % 2 then
+      if used[j % 2] then
         error "two rows of one slot in one input row";
       endif;
+      used[j % 2] := true;
       if first_tap(pos) = last_tap(pos, p) then
         op := OP_ONLY;
       elsif r = first_tap(pos) then
@@ -152,8 +155,6 @@ begin
         op := OP_ACC;
       endif;
       update(p, n, j, op, r - first_tap(pos), last_tap(pos, p) - first_tap(pos) + 1);
-      reached := reached + 1;
-      prev := j;
     endif;
     j := j + 1;
     pos := pos + v_step;
@@ -195,6 +196,7 @@ end;
 startstate
 begin
   running := false;
+  choosing := false;
   for p : plane_t do
     for s : slot_t do
       for n : seg_t do
@@ -205,24 +207,51 @@ begin
   endfor;
   undefine v_step; undefine v_init; undefine src_h; undefine dst_h;
   undefine sb_row; undefine seg; undefine plane; undefine in_row;
-  undefine vcur; undefine vsave; undefine next_done;
+  undefine vcur; undefine vsave; undefine next_done; undefine finished;
 end;
 
--- picture start, every legal setup
-ruleset step : step_t; init_y : init_t; init_c : init_t; height : 1..SRC_H_MAX/2; outs : 1..DST_H_MAX/2 do
-  rule "start picture"
-    !running
-    & (init_y + (2 * outs - 1) * step) / FRAC <= 2 * height - 1
-    & (init_c + (outs - 1) * step) / FRAC <= height - 1
+-- setup, one field a step, every legal combination
+ruleset step : step_t do
+  rule "choose V_STEP"
+    !running & !choosing
   ==>
   begin
     assert all_free() "slot still busy at picture start";
-    running := true;
+    choosing := true;
     v_step := step;
-    v_init[0] := init_y;
-    v_init[1] := init_c;
+  end;
+endruleset;
+
+ruleset init : init_t; p : plane_t do
+  rule "choose V_INIT"
+    choosing & isundefined(v_init[p]) & (p = 0 | !isundefined(v_init[0]))
+  ==>
+  begin
+    v_init[p] := init;
+  end;
+endruleset;
+
+ruleset height : 1..SRC_H_MAX/2 do
+  rule "choose SRC_H"
+    choosing & !isundefined(v_init[1]) & isundefined(src_h[0])
+    & (v_init[0] + v_step) / FRAC <= 2 * height - 1
+    & v_init[1] / FRAC <= height - 1
+  ==>
+  begin
     src_h[0] := 2 * height;
     src_h[1] := height;
+  end;
+endruleset;
+
+ruleset outs : 1..DST_H_MAX/2 do
+  rule "choose DST_H and start"
+    choosing & !isundefined(src_h[0])
+    & (v_init[0] + (2 * outs - 1) * v_step) / FRAC <= src_h[0] - 1
+    & (v_init[1] + (outs - 1) * v_step) / FRAC <= src_h[1] - 1
+  ==>
+  begin
+    choosing := false;
+    running := true;
     dst_h[0] := 2 * outs;
     dst_h[1] := outs;
     for p : plane_t do
@@ -237,6 +266,7 @@ ruleset step : step_t; init_y : init_t; init_c : init_t; height : 1..SRC_H_MAX/2
     seg := 0;
     plane := 0;
     in_row := 0;
+    finished := 0;
     start_superblock();
   end;
 endruleset;
@@ -283,7 +313,7 @@ begin
     running := false;
     undefine v_step; undefine v_init; undefine src_h; undefine dst_h;
     undefine sb_row; undefine seg; undefine plane; undefine in_row;
-    undefine vcur; undefine vsave; undefine next_done;
+    undefine vcur; undefine vsave; undefine next_done; undefine finished;
   endif;
 end;
 
@@ -297,5 +327,5 @@ cover "chroma row straddles a superblock row"
   running & sb_row = 1 & seg = 0 & plane = 1 & in_row = SB_ROWS_C & (slots[1][0][0].busy | slots[1][1][0].busy);
 cover "row open in both segments"
   running & slots[0][0][0].busy & slots[0][0][1].busy;
-cover "chroma only taps"
-  running & src_h[1] = 1;
+cover "two rows finish on one input row"
+  running & finished = 2;
