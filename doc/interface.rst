@@ -104,8 +104,8 @@ address    name           access fields
 0x001      STATUS         R      see below
 0x002      SRC_SIZE       RW     ``[13:0]`` SRC_W, ``[29:16]`` SRC_H
 0x003      DST_SIZE       RW     ``[12:0]`` DST_W, ``[28:16]`` DST_H
-0x004      H_STEP         RW     ``[18:0]`` horizontal step, 16 fraction bits
-0x005      V_STEP         RW     ``[18:0]`` vertical step, 16 fraction bits
+0x004      H_STEP         RW     ``[19:0]`` horizontal step, 16 fraction bits
+0x005      V_STEP         RW     ``[19:0]`` vertical step, 16 fraction bits
 0x006      H_INIT_Y       RW     ``[19:0]`` luma horizontal position of output 0
 0x007      H_INIT_C       RW     ``[19:0]`` chroma horizontal position of output 0
 0x008      V_INIT_Y       RW     ``[19:0]`` luma vertical position of output row 0
