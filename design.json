@@ -8,26 +8,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.7353, "target_ns": 0.7353},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.7353,
+      "target_ns": 0.7353
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mokolo_scl_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=wide",
+      "+test=ratios +seed=3",
+      "+test=backtoback +seed=4",
+      "+test=axi_stall +seed=5",
+      "+test=ring +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=powerup",
+      "+test=extreme"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/scl_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mokolo_scl.sdc"]},
-  "goal": {"figure": "bench_sb_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mokolo_scl.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sb_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,540 @@
+package mokolo_scl_bench_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef int unsigned word_t;
+
+  localparam int NODE = 5;
+  localparam int ID_BASE = 32'h5343_4C00;
+
+  // register map
+  localparam int REG_CTRL = 'h000;
+  localparam int REG_STATUS = 'h001;
+  localparam int REG_SRC_SIZE = 'h002;
+  localparam int REG_DST_SIZE = 'h003;
+  localparam int REG_H_STEP = 'h004;
+  localparam int REG_V_STEP = 'h005;
+  localparam int REG_H_INIT_Y = 'h006;
+  localparam int REG_H_INIT_C = 'h007;
+  localparam int REG_V_INIT_Y = 'h008;
+  localparam int REG_V_INIT_C = 'h009;
+  localparam int REG_BASE_Y_LO = 'h00A;
+  localparam int REG_BASE_Y_HI = 'h00B;
+  localparam int REG_BASE_CB_LO = 'h00C;
+  localparam int REG_BASE_CB_HI = 'h00D;
+  localparam int REG_BASE_CR_LO = 'h00E;
+  localparam int REG_BASE_CR_HI = 'h00F;
+  localparam int REG_STRIDE_Y = 'h010;
+  localparam int REG_STRIDE_C = 'h011;
+  localparam int REG_MT_ADDR = 'h020;
+  localparam int REG_MT_WDATA_LO = 'h021;
+  localparam int REG_MT_WDATA_HI = 'h022;
+  localparam int REG_MT_CMD = 'h023;
+  localparam int REG_MT_RDATA_LO = 'h024;
+  localparam int REG_MT_RDATA_HI = 'h025;
+  localparam int REG_ID = 'h030;
+  localparam int REG_COEF = 'h100;
+  localparam int COEFS = 768;
+
+  localparam int CTRL_ARM = 1;
+  localparam int CTRL_CLEAR = 2;
+
+  localparam int ST_IDLE = 0;
+  localparam int ST_RUNNING = 1;
+  localparam int ST_ARMED = 2;
+  localparam int ST_COEF_REFUSED = 3;
+  localparam int ST_SETUP_REFUSED = 4;
+  localparam int ST_MTEST_REFUSED = 5;
+  localparam int ST_WRITE_ERROR = 6;
+  localparam int ST_SLOT_ERROR = 7;
+
+  localparam int MEM_BANKS = 44;
+  localparam int MEM_CONTEXTS = 4;
+
+  // setup registers, in address order, with their fields
+  localparam int SETUP_REGS = 16;
+
+  function automatic int setup_mask(int index);
+    case (index)
+      0: return 'h3FFF_3FFF;
+      1: return 'h1FFF_1FFF;
+      2, 3, 4, 5, 6, 7: return 'h000F_FFFF;
+      8, 10, 12: return 'hFFFF_FFF0;
+      9, 11, 13: return 'h0000_00FF;
+      default: return 'h00FF_FFF0;
+    endcase
+  endfunction
+
+  // failures and notes, counted for the verdict
+  int failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (failures >= 40) begin
+      $display("BENCH FAIL: stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // ring request states and outcomes
+  localparam int REQ_QUEUED = 0;
+  localparam int REQ_SLOT = 1;
+  localparam int REQ_TAKEN = 2;
+  localparam int REQ_DONE = 3;
+
+  localparam int RES_NONE = 0;
+  localparam int RES_ACCEPTED = 1;
+  localparam int RES_REFUSED = 2;
+  localparam int RES_DATA = 3;
+  localparam int RES_RETURNED = 4;
+  localparam int RES_UNCERTAIN = 5;
+  localparam int RES_DROPPED = 6;
+  localparam int RES_PASSED = 7;
+
+  localparam int KIND_WRITE = 0;
+  localparam int KIND_READ = 1;
+  localparam int KIND_RESPONSE = 2;
+  localparam int KIND_ERROR = 3;
+
+  class ring_request;
+    int kind;
+    int addr;
+    int data;
+    bit raw;
+    bit passes;
+    int expect_refused;
+    int state;
+    int result;
+    int rdata;
+    bit uncertain;
+    bit across_reset;
+    int bounces;
+    realtime driven_at;
+    longint taken_edge;
+
+    function new(int kind, int addr, int data);
+      this.kind = kind;
+      this.addr = addr;
+      this.data = data;
+      raw = 0;
+      passes = 0;
+      expect_refused = 0;
+      state = REQ_QUEUED;
+      result = RES_NONE;
+      rdata = 0;
+      uncertain = 0;
+      across_reset = 0;
+      bounces = 0;
+      driven_at = 0;
+      taken_edge = -1;
+    endfunction
+
+    function string describe();
+      string name = kind == KIND_WRITE ? "write" : kind == KIND_READ ? "read" : kind == KIND_RESPONSE ? "response" : "error";
+      return $sformatf("%s addr %04h data %08h", name, addr, data);
+    endfunction
+  endclass
+
+  // one burst seen by the write slave
+  class axi_burst;
+    int number;
+    longint addr;
+    int len;
+    int id;
+    int beats;
+    int bytes;
+    longint first_byte;
+    longint last_byte;
+    int buffer;
+    longint row;
+    longint ready_cycle;
+
+    function new(int number, longint addr, int len, int id);
+      this.number = number;
+      this.addr = addr;
+      this.len = len;
+      this.id = id;
+      beats = 0;
+      bytes = 0;
+      first_byte = -1;
+      last_byte = -1;
+      buffer = -1;
+      row = -1;
+      ready_cycle = 0;
+    endfunction
+  endclass
+
+  typedef enum int {NOISE, RAMP, FLAT} pattern_e;
+
+  class rng;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = seed * 32'h9E37_79B1 + 32'h7F4A_7C15;
+      if (state == 0) state = 1;
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % word_t'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  class picture;
+    int number;
+    int src_w, src_h, dst_w, dst_h;
+    int h_step, v_step;
+    int h_init_y, h_init_c, v_init_y, v_init_c;
+    longint base_y, base_cb, base_cr;
+    int stride_y, stride_c;
+    pattern_e pattern;
+    int seed;
+    int flat;
+
+    function new(int number);
+      this.number = number;
+      pattern = NOISE;
+      seed = number;
+      flat = 0;
+      h_step = 'h20000;
+      v_step = 'h20000;
+      h_init_y = 0;
+      h_init_c = 0;
+      v_init_y = 0;
+      v_init_c = 0;
+    endfunction
+
+    function int plane_src_w(int plane);
+      return plane == 0 ? src_w : src_w / 2;
+    endfunction
+
+    function int plane_src_h(int plane);
+      return plane == 0 ? src_h : src_h / 2;
+    endfunction
+
+    function int plane_dst_w(int plane);
+      return plane == 0 ? dst_w : dst_w / 2;
+    endfunction
+
+    function int plane_dst_h(int plane);
+      return plane == 0 ? dst_h : dst_h / 2;
+    endfunction
+
+    function longint plane_base(int plane);
+      return plane == 0 ? base_y : plane == 1 ? base_cb : base_cr;
+    endfunction
+
+    function int plane_stride(int plane);
+      return plane == 0 ? stride_y : stride_c;
+    endfunction
+
+    function int sb_cols();
+      return (src_w + 63) / 64;
+    endfunction
+
+    function int sb_rows();
+      return (src_h + 63) / 64;
+    endfunction
+
+    function int output_bytes();
+      return 2 * (dst_w * dst_h + 2 * (dst_w / 2) * (dst_h / 2));
+    endfunction
+
+    function int sample(int plane, int x, int y);
+      int unsigned h;
+      case (pattern)
+        RAMP: return (3 * x + 5 * y + 100 * plane) & 1023;
+        FLAT: return flat;
+        default: begin
+          h = word_t'(seed) * 32'h9E37_79B1 + word_t'(plane) * 32'h85EB_CA77
+            + word_t'(y) * 32'hC2B2_AE3D + word_t'(x) * 32'h27D4_EB2F;
+          h ^= h >> 15;
+          h *= 32'h2C1B_3C6D;
+          h ^= h >> 12;
+          return int'(h & 1023);
+        end
+      endcase
+    endfunction
+
+    // the last output of each plane and direction must lie inside the picture
+    function bit legal();
+      for (int plane = 0; plane < 3; plane++) begin
+        int cls = plane == 0 ? 0 : 1;
+        longint last_x = longint'(cls == 0 ? h_init_y : h_init_c) + longint'(plane_dst_w(plane) - 1) * h_step;
+        longint last_y = longint'(cls == 0 ? v_init_y : v_init_c) + longint'(plane_dst_h(plane) - 1) * v_step;
+        if ((last_x >> 16) > plane_src_w(plane) - 1 || (last_y >> 16) > plane_src_h(plane) - 1) return 0;
+      end
+      return src_w % 2 == 0 && src_h % 2 == 0 && dst_w % 2 == 0 && dst_h % 2 == 0 && dst_w >= 2 && dst_h >= 2;
+    endfunction
+
+    // largest even sizes that keep every plane's last output inside
+    function void fit();
+      dst_w = 2;
+      dst_h = 2;
+      while (legal()) dst_w += 2;
+      dst_w -= 2;
+      while (legal()) dst_h += 2;
+      dst_h -= 2;
+    endfunction
+
+    // strides with a spare gap after each row, so that a write past a row's end shows
+    function void place(longint base, int gap);
+      stride_y = ((2 * dst_w + 15) / 16) * 16 + gap;
+      stride_c = ((dst_w + 15) / 16) * 16 + gap;
+      base_y = base;
+      base_cb = base_y + longint'(stride_y) * dst_h + 'h1000;
+      base_cb = (base_cb + 'hFF) & ~longint'('hFF);
+      base_cr = base_cb + longint'(stride_c) * (dst_h / 2) + 'h430;
+      base_cr = (base_cr + 15) & ~longint'(15);
+    endfunction
+
+    function int setup_value(int index);
+      case (index)
+        0: return src_w | (src_h << 16);
+        1: return dst_w | (dst_h << 16);
+        2: return h_step;
+        3: return v_step;
+        4: return h_init_y;
+        5: return h_init_c;
+        6: return v_init_y;
+        7: return v_init_c;
+        8: return int'(base_y[31:0]);
+        9: return int'(base_y[39:32]);
+        10: return int'(base_cb[31:0]);
+        11: return int'(base_cb[39:32]);
+        12: return int'(base_cr[31:0]);
+        13: return int'(base_cr[39:32]);
+        14: return stride_y;
+        default: return stride_c;
+      endcase
+    endfunction
+
+    function string describe();
+      return $sformatf("picture %0d: %0dx%0d to %0dx%0d, steps %0.4f %0.4f, luma base %010h stride %0d",
+                       number, src_w, src_h, dst_w, dst_h, h_step / 65536.0, v_step / 65536.0, base_y, stride_y);
+    endfunction
+  endclass
+
+  class coef_set;
+    int word[COEFS];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (word[i]) word[i] = 0;
+    endfunction
+
+    function int h(int cls, int phase, int tap);
+      return word[cls * 256 + phase * 8 + tap];
+    endfunction
+
+    function int v(int cls, int phase, int tap);
+      return word[512 + cls * 128 + phase * 4 + tap];
+    endfunction
+
+    static function int field_width(int index);
+      return index < 512 ? 10 : 8;
+    endfunction
+  endclass
+
+  // filter phases that pictures use, for luma and chroma horizontal, then luma and chroma vertical
+  class phase_set;
+    bit [31:0] mask[4];
+
+    function new();
+      foreach (mask[i]) mask[i] = 0;
+    endfunction
+
+    function void add(picture pic);
+      for (int cls = 0; cls < 2; cls++) begin
+        int plane = cls == 0 ? 0 : 1;
+        longint h_init = cls == 0 ? pic.h_init_y : pic.h_init_c;
+        longint v_init = cls == 0 ? pic.v_init_y : pic.v_init_c;
+        for (int k = 0; k < pic.plane_dst_w(plane); k++) mask[cls][((h_init + k * longint'(pic.h_step)) >> 11) & 31] = 1;
+        for (int j = 0; j < pic.plane_dst_h(plane); j++) mask[2 + cls][((v_init + j * longint'(pic.v_step)) >> 11) & 31] = 1;
+      end
+    endfunction
+
+    // whether coefficient register i belongs to a phase in use
+    function bit holds(int i);
+      if (i < 512) return mask[i / 256][(i % 256) / 8];
+      return mask[2 + (i - 512) / 128][((i - 512) % 128) / 4];
+    endfunction
+  endclass
+
+  class model_stats;
+    int h_sat_high;
+    int h_sat_low;
+    int v_sum_max;
+    int v_sum_min;
+    int clip_high;
+    int clip_low;
+
+    function new();
+      h_sat_high = 0;
+      h_sat_low = 0;
+      v_sum_max = 0;
+      v_sum_min = 0;
+      clip_high = 0;
+      clip_low = 0;
+    endfunction
+  endclass
+
+  // one plane of one picture in the write slave's memory
+  class plane_buffer;
+    int picture_number;
+    int plane;
+    longint base;
+    longint stride;
+    int width;
+    int rows;
+    byte unsigned data[];
+    byte unsigned count[];
+    shortint expected[];
+    longint bytes_written;
+
+    function new(int picture_number, int plane, longint base, longint stride, int width, int rows);
+      this.picture_number = picture_number;
+      this.plane = plane;
+      this.base = base;
+      this.stride = stride;
+      this.width = width;
+      this.rows = rows;
+      data = new[2 * width * rows];
+      count = new[2 * width * rows];
+      expected = new[width * rows];
+      foreach (data[i]) begin
+        data[i] = 0;
+        count[i] = 0;
+      end
+      foreach (expected[i]) expected[i] = 0;
+      bytes_written = 0;
+    endfunction
+
+    function bit holds(longint address);
+      return address >= base && address < base + stride * rows;
+    endfunction
+  endclass
+
+  function automatic int clamp(int value, int low, int high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  // expected output samples of one plane, by the number formats of the specification
+  function automatic void model_plane(picture pic, coef_set coefs, plane_buffer buffer, model_stats stats);
+    int plane = buffer.plane;
+    int cls = plane == 0 ? 0 : 1;
+    int sw = pic.plane_src_w(plane);
+    int sh = pic.plane_src_h(plane);
+    int dw = pic.plane_dst_w(plane);
+    int dh = pic.plane_dst_h(plane);
+    int h_init = cls == 0 ? pic.h_init_y : pic.h_init_c;
+    int v_init = cls == 0 ? pic.v_init_y : pic.v_init_c;
+    int source[];
+    int hres[];
+    int phase[];
+    int column[];
+    bit row_used[];
+
+    source = new[sw * sh];
+    for (int y = 0; y < sh; y++)
+      for (int x = 0; x < sw; x++)
+        source[y * sw + x] = pic.sample(plane, x, y);
+
+    // horizontal positions
+    phase = new[dw];
+    column = new[dw * 8];
+    for (int k = 0; k < dw; k++) begin
+      longint position = longint'(h_init) + longint'(k) * pic.h_step;
+      int centre = int'(position >> 16);
+      phase[k] = int'((position >> 11) & 31);
+      for (int t = 0; t < 8; t++) column[k * 8 + t] = clamp(centre - 3 + t, 0, sw - 1);
+    end
+
+    row_used = new[sh];
+    foreach (row_used[r]) row_used[r] = 0;
+    for (int j = 0; j < dh; j++) begin
+      longint position = longint'(v_init) + longint'(j) * pic.v_step;
+      int centre = int'(position >> 16);
+      for (int t = 0; t < 4; t++) row_used[clamp(centre - 1 + t, 0, sh - 1)] = 1;
+    end
+
+    // horizontal filter with saturation
+    hres = new[sh * dw];
+    for (int r = 0; r < sh; r++) begin
+      if (!row_used[r]) continue;
+      for (int k = 0; k < dw; k++) begin
+        int sum = 0;
+        int value;
+        for (int t = 0; t < 8; t++) sum += coefs.h(cls, phase[k], t) * source[r * sw + column[k * 8 + t]];
+        value = (sum + 128) >>> 8;
+        if (value > 2047) begin
+          value = 2047;
+          stats.h_sat_high++;
+        end
+        if (value < -2047) begin
+          value = -2047;
+          stats.h_sat_low++;
+        end
+        hres[r * dw + k] = value;
+      end
+    end
+
+    // vertical filter over the folded tap set, then clipping
+    for (int j = 0; j < dh; j++) begin
+      longint position = longint'(v_init) + longint'(j) * pic.v_step;
+      int centre = int'(position >> 16);
+      int q = int'((position >> 11) & 31);
+      int tap_row[4];
+      int weight[4];
+      int rows = 0;
+      for (int t = 0; t < 4; t++) begin
+        int r = clamp(centre - 1 + t, 0, sh - 1);
+        int found = -1;
+        for (int i = 0; i < rows; i++) if (tap_row[i] == r) found = i;
+        if (found < 0) begin
+          tap_row[rows] = r;
+          weight[rows] = 0;
+          found = rows;
+          rows++;
+        end
+        weight[found] += coefs.v(cls, q, t);
+      end
+      for (int k = 0; k < dw; k++) begin
+        int sum = 0;
+        int value;
+        for (int i = 0; i < rows; i++) sum += weight[i] * hres[tap_row[i] * dw + k];
+        if (sum > stats.v_sum_max) stats.v_sum_max = sum;
+        if (sum < stats.v_sum_min) stats.v_sum_min = sum;
+        value = (sum + 32) >>> 6;
+        if (value > 1023) begin
+          value = 1023;
+          stats.clip_high++;
+        end
+        if (value < 0) begin
+          value = 0;
+          stats.clip_low++;
+        end
+        buffer.expected[j * dw + k] = shortint'(value);
+      end
+    end
+  endfunction
+
+endpackage

@@ -1,0 +1,1223 @@
+module mokolo_scl_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import mokolo_scl_bench_pkg::*;
+
+  localparam real RING_HALF_NS = 2.5;
+  localparam real RING_PHASE_NS = 1.3;
+
+  real period_ns;
+  real reset_ns;
+  string test;
+  int seed;
+  rng random;
+  coef_set coefs;
+  int pictures_done;
+  int lanes;
+  bit port_checks;
+  picture powerup_picture;
+
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  logic ring_in_valid;
+  logic [1:0] ring_in_kind;
+  logic [15:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [1:0] ring_out_kind;
+  logic [15:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [127:0] s_axis_tdata;
+  logic s_axis_tlast;
+  logic s_axis_tuser;
+
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [3:0] m_axi_awid;
+  logic [39:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic [3:0] m_axi_awcache;
+  logic [2:0] m_axi_awprot;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic [3:0] m_axi_bid;
+  logic [1:0] m_axi_bresp;
+
+  logic [15:0] scan_out;
+
+  mokolo_scl dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_kind   (ring_in_kind),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_kind  (ring_out_kind),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_awid     (m_axi_awid),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_awlen    (m_axi_awlen),
+    .m_axi_awsize   (m_axi_awsize),
+    .m_axi_awburst  (m_axi_awburst),
+    .m_axi_awcache  (m_axi_awcache),
+    .m_axi_awprot   (m_axi_awprot),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wstrb    (m_axi_wstrb),
+    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .m_axi_bid      (m_axi_bid),
+    .m_axi_bresp    (m_axi_bresp),
+    .scan_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  scl_stream_source u_source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready),
+    .tdata  (s_axis_tdata),
+    .tlast  (s_axis_tlast),
+    .tuser  (s_axis_tuser)
+  );
+
+  scl_axi_slave u_slave (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awcache (m_axi_awcache),
+    .awprot  (m_axi_awprot),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp)
+  );
+
+  scl_ring_master u_ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .rst_n      (rst_n),
+    .in_valid   (ring_in_valid),
+    .in_kind    (ring_in_kind),
+    .in_addr    (ring_in_addr),
+    .in_data    (ring_in_data),
+    .out_valid  (ring_out_valid),
+    .out_kind   (ring_out_kind),
+    .out_addr   (ring_out_addr),
+    .out_data   (ring_out_data)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7353;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    #(RING_PHASE_NS);
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+  end
+
+  longint cycle;
+  realtime clk_rise_at;
+  realtime clk_period_seen;
+
+  initial begin
+    cycle = 0;
+    clk_rise_at = 0;
+    clk_period_seen = 0.736;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (clk_rise_at > 0) clk_period_seen = $realtime - clk_rise_at;
+    clk_rise_at = $realtime;
+  end
+
+  // no handshake while a reset is asserted
+  int core_high_edges;
+
+  initial core_high_edges = 0;
+
+  always @(posedge clk) begin
+    if (port_checks && rst_n && core_high_edges < 2 && (s_axis_tready || m_axi_awvalid || m_axi_wvalid || m_axi_bready))
+      fail($sformatf("edge %0d after the core reset: tready %0b awvalid %0b wvalid %0b bready %0b", core_high_edges + 1,
+                     s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready));
+    if (!rst_n) core_high_edges = 0;
+    else if (core_high_edges < 1_000_000) core_high_edges++;
+  end
+
+  stream_quiet_in_reset: assert property (@(posedge clk) disable iff (!port_checks)
+                                          !rst_n |-> !(s_axis_tvalid && s_axis_tready))
+    else fail("stream handshake while rst_n is low");
+  address_quiet_in_reset: assert property (@(posedge clk) disable iff (!port_checks)
+                                           !rst_n |-> !(m_axi_awvalid && m_axi_awready))
+    else fail("AW handshake while rst_n is low");
+  data_quiet_in_reset: assert property (@(posedge clk) disable iff (!port_checks)
+                                        !rst_n |-> !(m_axi_wvalid && m_axi_wready))
+    else fail("W handshake while rst_n is low");
+  response_quiet_in_reset: assert property (@(posedge clk) disable iff (!port_checks)
+                                            !rst_n |-> !(m_axi_bvalid && m_axi_bready))
+    else fail("B handshake while rst_n is low");
+  outputs_low_in_reset: assert property (@(posedge clk) disable iff (!port_checks)
+                                         !rst_n |-> !(s_axis_tready || m_axi_awvalid || m_axi_wvalid || m_axi_bready))
+    else fail("tready, awvalid, wvalid or bready high while rst_n is low");
+  ring_quiet_in_reset: assert property (@(posedge ring_clk) disable iff (!port_checks) !ring_rst_n |-> !ring_out_valid)
+    else fail("ring_out_valid high while ring_rst_n is low");
+
+  // the outputs fall with the reset, not at the next edge
+  always @(negedge rst_n) begin
+    if (port_checks) begin
+      #0.005;
+      if (s_axis_tready || m_axi_awvalid || m_axi_wvalid || m_axi_bready)
+        fail("tready, awvalid, wvalid or bready did not fall as rst_n fell");
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    if (port_checks) begin
+      #0.005;
+      if (ring_out_valid) fail("ring_out_valid did not fall as ring_rst_n fell");
+    end
+  end
+
+  // resets
+
+  // keep reset edges clear of clock edges, whose order against them would be a race
+  function automatic real clear_of_edges(real t);
+    for (int i = 0; i < 100; i++) begin
+      real half = clk_period_seen / 2.0;
+      real c = (t - clk_rise_at) / half;
+      real r = (t - RING_PHASE_NS) / RING_HALF_NS;
+      c = (c - $floor(c)) * half;
+      r = (r - $floor(r)) * RING_HALF_NS;
+      if (c > 0.01 && half - c > 0.01 && r > 0.01 && RING_HALF_NS - r > 0.01) return t;
+      t += 0.013;
+    end
+    return t;
+  endfunction
+
+  task automatic reset_pulse(bit core, bit ring);
+    real start = clear_of_edges($realtime);
+    real stop;
+    #(start - $realtime);
+    if (core) rst_n = 0;
+    if (ring) ring_rst_n = 0;
+    if (core) coefs.clear();
+    if (core) pictures_done = 0;
+    stop = clear_of_edges(start + reset_ns);
+    #(stop - $realtime);
+    if (core) rst_n = 1;
+    if (ring) ring_rst_n = 1;
+  endtask
+
+  // register access over the ring
+  task automatic sync();
+    int data;
+    int result;
+    u_ring.read(REG_ID, data, result);
+    if (result != RES_DATA) fail($sformatf("ring: the settling read of ID ended with outcome %0d", result));
+  endtask
+
+  task automatic reg_write(int addr, int data);
+    void'(u_ring.post(KIND_WRITE, addr, data));
+  endtask
+
+  task automatic reg_read(int addr, output int data);
+    int result;
+    u_ring.read(addr, data, result);
+    if (result != RES_DATA) fail($sformatf("ring: read of %03h ended with outcome %0d", addr, result));
+  endtask
+
+  task automatic reg_expect(int addr, int expected, string what);
+    int data;
+    reg_read(addr, data);
+    if (data != expected) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, data, expected));
+  endtask
+
+  task automatic reg_refused(int addr, int data, string what);
+    ring_request request = u_ring.post(KIND_WRITE, addr, data, 1);
+    sync();
+    u_ring.wait_done(request);
+    if (request.result != RES_REFUSED) fail($sformatf("%s: write of %03h was not refused (outcome %0d)", what, addr,
+                                                      request.result));
+  endtask
+
+  task automatic read_status(output int status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  task automatic expect_status(int mask, int value, string what);
+    int status;
+    read_status(status);
+    if ((status & mask) != value)
+      fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", what, status, value, mask));
+  endtask
+
+  task automatic read_id();
+    int id;
+    reg_read(REG_ID, id);
+    lanes = id - ID_BASE;
+    if (id[31:8] != 24'h53434C || lanes < 1 || lanes > 8) fail($sformatf("ID reads %08h", id));
+    if (lanes != scl_pkg::LANES) fail($sformatf("ID gives %0d lanes, the package %0d", lanes, scl_pkg::LANES));
+  endtask
+
+  // coefficient tables from a test file, loaded over the ring; with pictures given, only the phases they use
+  task automatic load_coefs(string name, phase_set phases = null);
+    logic [15:0] words [0:COEFS-1];
+    foreach (words[i]) words[i] = 16'h8000;
+    $readmemh(name, words);
+    foreach (words[i]) begin
+      int value = int'(signed'(words[i]));
+      int limit = i < 512 ? 512 : 128;
+      if (value < -limit || value >= limit) fail($sformatf("%s: entry %0d reads %04h", name, i, words[i]));
+      if (phases != null) begin
+        if (!phases.holds(i)) continue;
+      end
+      coefs.word[i] = value;
+      reg_write(REG_COEF + i, value);
+    end
+    sync();
+  endtask
+
+  function automatic phase_set phases_of(picture first, picture second = null, picture third = null);
+    phase_set phases = new();
+    phases.add(first);
+    if (second != null) phases.add(second);
+    if (third != null) phases.add(third);
+    return phases;
+  endfunction
+
+  // pictures
+  task automatic setup_picture(picture pic);
+    if (!pic.legal()) fail($sformatf("bench: %s breaks the setup rules", pic.describe()));
+    for (int i = 0; i < SETUP_REGS; i++) reg_write(REG_SRC_SIZE + i, pic.setup_value(i));
+  endtask
+
+  task automatic arm();
+    reg_write(REG_CTRL, CTRL_ARM);
+  endtask
+
+  function automatic void prepare_picture(picture pic, model_stats stats, bit with_model = 1);
+    for (int plane = 0; plane < 3; plane++) begin
+      plane_buffer buffer = u_slave.add_plane(pic.number, plane, pic.plane_base(plane), pic.plane_stride(plane),
+                                              pic.plane_dst_w(plane), pic.plane_dst_h(plane));
+      if (with_model) model_plane(pic, coefs, buffer, stats);
+    end
+  endfunction
+
+  task automatic start_picture(picture pic, model_stats stats);
+    note(pic.describe());
+    prepare_picture(pic, stats);
+    setup_picture(pic);
+    arm();
+    u_source.enqueue(pic);
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  // all bytes written, PICTURES counted, then every sample compared
+  task automatic finish_picture(picture pic);
+    longint deadline = cycle + 2 * 900 * pic.sb_cols() * pic.sb_rows() + 8000;
+    int status;
+    int wrong;
+    while (u_slave.picture_bytes(pic.number) < pic.output_bytes() && cycle < deadline) wait_ns(25.0);
+    if (u_slave.picture_bytes(pic.number) < pic.output_bytes())
+      fail($sformatf("picture %0d: %0d of %0d output bytes written", pic.number, u_slave.picture_bytes(pic.number),
+                     pic.output_bytes()));
+    pictures_done++;
+    forever begin
+      read_status(status);
+      if (status[31:16] == 16'(pictures_done) || cycle >= deadline) break;
+      wait_ns(100.0);
+    end
+    if (status[31:16] != 16'(pictures_done))
+      fail($sformatf("picture %0d: STATUS.PICTURES is %0d, expected %0d", pic.number, status[31:16], pictures_done));
+    if (status[ST_SLOT_ERROR]) fail($sformatf("picture %0d: STATUS.SLOT_ERROR is set", pic.number));
+    wrong = u_slave.check_picture(pic.number);
+    note($sformatf("picture %0d: %0d output samples checked, %0d wrong", pic.number, pic.output_bytes() / 2, wrong));
+  endtask
+
+  task automatic wait_running();
+    int status;
+    longint deadline = cycle + 20000;
+    do begin
+      read_status(status);
+    end while (!(status[ST_RUNNING] && !status[ST_ARMED]) && cycle < deadline);
+    if (!status[ST_RUNNING]) fail("the picture did not start");
+  endtask
+
+  // just after the ring_clk edge at which the node sees a request
+  task automatic wait_sampled(ring_request request);
+    real sampled;
+    #0.01;
+    while (request.state == REQ_QUEUED) begin
+      @(negedge ring_clk);
+      #0.01;
+    end
+    sampled = request.driven_at + RING_HALF_NS + 0.1;
+    if (sampled > $realtime) #(sampled - $realtime);
+  endtask
+
+  task automatic wait_superblocks(int count);
+    longint deadline = cycle + 1000 * (count + 2) + 20000;
+    while (u_source.sb_first_cycle.size() < count && cycle < deadline) wait_ns(10.0);
+    if (u_source.sb_first_cycle.size() < count) fail($sformatf("superblock %0d was never accepted", count));
+  endtask
+
+  // memory test access
+  task automatic mt_write(int memory, int word, longint value, int expect_refused = 0);
+    reg_write(REG_MT_ADDR, memory | (word << 8));
+    reg_write(REG_MT_WDATA_LO, int'(value[31:0]));
+    reg_write(REG_MT_WDATA_HI, int'(value[63:32]));
+    void'(u_ring.post(KIND_WRITE, REG_MT_CMD, 2, expect_refused));
+  endtask
+
+  task automatic mt_read(int memory, int word, output longint value);
+    int low;
+    int high;
+    reg_write(REG_MT_ADDR, memory | (word << 8));
+    reg_write(REG_MT_CMD, 1);
+    reg_read(REG_MT_RDATA_LO, low);
+    reg_read(REG_MT_RDATA_HI, high);
+    value = {32'(high), 32'(low)};
+  endtask
+
+  function automatic longint mt_pattern(int memory, int word);
+    longint value = {32'hC0DE_0000 | 32'(memory << 8) | 32'(word),
+                     32'h5A00_0000 ^ 32'(word * 'h10001) ^ 32'(memory * 'h3000)};
+    return value ^ (longint'(random.next()) << 17);
+  endfunction
+
+  function automatic picture two_to_one(int number, int width, int height, longint base);
+    picture pic = new(number);
+    pic.src_w = width;
+    pic.src_h = height;
+    pic.dst_w = width / 2;
+    pic.dst_h = height / 2;
+    pic.h_init_y = 'h8000;
+    pic.h_init_c = 'h8000;
+    pic.v_init_y = 'h8000;
+    pic.v_init_c = 'h8000;
+    pic.seed = seed * 100 + number;
+    pic.place(base, 32);
+    return pic;
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    picture pic;
+    model_stats stats = new();
+    longint total = 0;
+    int count = 0;
+    longint shortest = 1 << 30;
+    longint longest = 0;
+    real mean;
+    $display("FIGURE lanes %0d", lanes);
+    pic = two_to_one(1, 640, 128, 40'h00_1000_0000);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
+    u_source.junk_padding = 0;
+    start_picture(pic, stats);
+    finish_picture(pic);
+    expect_status(32'h0000_FFFF, 32'h0000_0001, "after the workload");
+
+    // superblocks followed by another in the same row
+    for (int i = 0; i + 1 < u_source.sb_first_cycle.size(); i++) begin
+      if (i % pic.sb_cols() == pic.sb_cols() - 1) continue;
+      begin
+        longint span = u_source.sb_first_cycle[i + 1] - u_source.sb_first_cycle[i];
+        total += span;
+        count++;
+        if (span < shortest) shortest = span;
+        if (span > longest) longest = span;
+      end
+    end
+    if (count != (pic.sb_cols() - 1) * pic.sb_rows())
+      fail($sformatf("throughput: %0d superblock spans, expected %0d", count, (pic.sb_cols() - 1) * pic.sb_rows()));
+    if (count == 0) return;
+    mean = real'(total) / count;
+    note($sformatf("superblock spans %0d to %0d cycles", shortest, longest));
+    if (total % count == 0) $display("FIGURE sb_cycles %0d", total / count);
+    else $display("FIGURE sb_cycles %0.2f", mean);
+    if (mean > 3072.0 / lanes) fail($sformatf("throughput: %0.2f cycles a superblock, over 3072 / %0d", mean, lanes));
+  endtask
+
+  task automatic test_wide();
+    picture pic;
+    model_stats stats = new();
+    ring_request first;
+    ring_request second;
+    ring_request passing[$];
+    longint value;
+    longint patterns[int];
+    int unmapped[6] = '{'h012, 'h01F, 'h026, 'h02F, 'h031, 'h0FF};
+    int pending;
+    pic = two_to_one(1, 8192, 64, 40'h23_4567_8F40);
+    pic.place(40'h23_4567_8F40, 48);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
+    start_picture(pic, stats);
+    wait_running();
+
+    // the ring is otherwise idle during this picture, so the register checks run alongside it
+    for (int i = 0; i < SETUP_REGS; i++) begin
+      int pattern = int'(random.next());
+      reg_write(REG_SRC_SIZE + i, -1);
+      reg_expect(REG_SRC_SIZE + i, setup_mask(i), "pending setup, all ones");
+      reg_write(REG_SRC_SIZE + i, pattern);
+      reg_expect(REG_SRC_SIZE + i, pattern & setup_mask(i), "pending setup, pattern");
+      if (i == 0) pending = pattern & setup_mask(i);
+    end
+    reg_write(REG_MT_ADDR, -1);
+    reg_expect(REG_MT_ADDR, 'h7F3F, "MT_ADDR");
+    reg_write(REG_MT_WDATA_LO, 'h1234_5678);
+    reg_write(REG_MT_WDATA_HI, 'h9ABC_DEF0);
+    reg_expect(REG_MT_WDATA_LO, 'h1234_5678, "MT_WDATA_LO");
+    reg_expect(REG_MT_WDATA_HI, 'h9ABC_DEF0, "MT_WDATA_HI");
+    reg_expect(REG_CTRL, 0, "CTRL");
+    reg_expect(REG_MT_CMD, 0, "MT_CMD");
+
+    // addresses outside the map read 0 and take writes without effect
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 'h5555_AAAA);
+      reg_expect(unmapped[i], 0, "unmapped");
+    end
+
+    // a second read while one is outstanding passes unchanged
+    first = u_ring.post(KIND_READ, REG_SRC_SIZE, 0);
+    #0.01;
+    while (first.state == REQ_QUEUED) begin
+      @(negedge ring_clk);
+      #0.01;
+    end
+    second = u_ring.post(KIND_READ, REG_ID, 0, -1, 1);
+    u_ring.wait_done(first);
+    u_ring.wait_done(second);
+    if (first.result != RES_DATA || first.rdata != pending) fail("the first of two reads was not answered");
+    if (second.result != RES_RETURNED)
+      fail($sformatf("the second of two reads in a row ended with outcome %0d, not returned unchanged", second.result));
+
+    // frames for other nodes and response frames pass unchanged
+    passing.push_back(u_ring.post_passing(KIND_WRITE, (4 << 10) | REG_SRC_SIZE, 'h1111_2222));
+    passing.push_back(u_ring.post_passing(KIND_READ, (6 << 10) | REG_ID, 0));
+    passing.push_back(u_ring.post_passing(KIND_RESPONSE, (NODE << 10) | REG_ID, 'h0BAD_F00D));
+    passing.push_back(u_ring.post_passing(KIND_ERROR, (NODE << 10) | REG_SRC_SIZE, 1));
+    foreach (passing[i]) begin
+      u_ring.wait_done(passing[i]);
+      if (passing[i].result != RES_PASSED) fail($sformatf("%s did not pass unchanged", passing[i].describe()));
+    end
+    reg_expect(REG_SRC_SIZE, pending, "after frames for other nodes");
+
+    // refused while running
+    reg_refused(REG_COEF + 130, 'h0123, "coefficient write while running");
+    reg_expect(REG_COEF + 130, coefs.word[130], "coefficient read while running");
+    reg_write(REG_MT_ADDR, 46 | (9 << 8));
+    reg_refused(REG_MT_CMD, 1, "context SRAM read while running");
+    reg_refused(REG_MT_CMD, 2, "context SRAM write while running");
+
+    // bank test writes and reads of words 63 and 127, which a picture of 8192 columns at 2:1 never uses
+    for (int bank = 0; bank < MEM_BANKS; bank++) begin
+      for (int word = 63; word < 128; word += 64) begin
+        patterns[bank * 256 + word] = mt_pattern(bank, word);
+        mt_write(bank, word, patterns[bank * 256 + word]);
+      end
+    end
+    foreach (patterns[key]) begin
+      mt_read(key / 256, key % 256, value);
+      if (value != patterns[key])
+        fail($sformatf("bank %0d word %0d reads %016h during the picture, written %016h", key / 256, key % 256, value,
+                       patterns[key]));
+    end
+    expect_status(1 << ST_RUNNING, 1 << ST_RUNNING, "still running after the register checks");
+
+    finish_picture(pic);
+    for (int bank = 0; bank < MEM_BANKS; bank += 7) begin
+      mt_read(bank, 127, value);
+      if (value != patterns[bank * 256 + 127])
+        fail($sformatf("bank %0d word 127 reads %016h after the picture, written %016h", bank, value,
+                       patterns[bank * 256 + 127]));
+    end
+    expect_status(32'hFFFF_00FF, 32'h0001_0001 | (1 << ST_COEF_REFUSED) | (1 << ST_MTEST_REFUSED),
+                  "after the wide picture");
+    reg_write(REG_CTRL, CTRL_CLEAR);
+    expect_status(32'hFFFF_00FF, 32'h0001_0001, "after CLEAR");
+  endtask
+
+  task automatic test_ratios();
+    picture pic;
+    model_stats stats;
+    u_source.gap_percent = 5;
+    u_source.junk_beats = 5;
+    u_slave.aw_stall_percent = 10;
+    u_slave.w_stall_percent = 10;
+    u_slave.b_delay_max = 8;
+
+    // 3:1, four superblocks across and two down, neither size a multiple of 64
+    stats = new();
+    pic = new(1);
+    pic.src_w = 196;
+    pic.src_h = 72;
+    pic.h_step = 'h30000;
+    pic.v_step = 'h30000;
+    pic.h_init_y = 'h10000;
+    pic.h_init_c = 'h08000;
+    pic.v_init_y = 'h10000;
+    pic.v_init_c = 'h08000;
+    pic.seed = seed * 10 + 1;
+    pic.fit();
+    pic.place(40'h00_4000_0F00, 16);
+    load_coefs("tests/cases/coef_3to1.hex", phases_of(pic));
+    start_picture(pic, stats);
+    finish_picture(pic);
+
+    // 8:1, six superblocks across and one partial row down
+    stats = new();
+    pic = new(2);
+    pic.src_w = 328;
+    pic.src_h = 40;
+    pic.h_step = 'h80000;
+    pic.v_step = 'h80000;
+    pic.h_init_y = 'h38000;
+    pic.h_init_c = 'h1C000;
+    pic.v_init_y = 'h38000;
+    pic.v_init_c = 'h1C000;
+    pic.seed = seed * 10 + 2;
+    pic.fit();
+    pic.place(40'h00_5000_0FE0, 32);
+    load_coefs("tests/cases/coef_8to1.hex", phases_of(pic));
+    start_picture(pic, stats);
+    finish_picture(pic);
+
+    // 2.5 across and 2.75 down from fractional starts, random coefficients
+    stats = new();
+    pic = new(3);
+    pic.src_w = 136;
+    pic.src_h = 40;
+    pic.h_step = 'h28000;
+    pic.v_step = 'h2C000;
+    pic.h_init_y = 'h2A000;
+    pic.h_init_c = 'h0C000;
+    pic.v_init_y = 'h14000;
+    pic.v_init_c = 'h06000;
+    pic.seed = seed * 10 + 3;
+    pic.fit();
+    pic.place(40'hF0_0000_0400, 16);
+    load_coefs("tests/cases/coef_random.hex", phases_of(pic));
+    start_picture(pic, stats);
+    finish_picture(pic);
+    note($sformatf("random coefficients: %0d results saturated high, %0d low, %0d outputs clipped high, %0d low",
+                   stats.h_sat_high, stats.h_sat_low, stats.clip_high, stats.clip_low));
+    if (stats.h_sat_high == 0 || stats.h_sat_low == 0) fail("the random picture did not saturate both ways");
+    expect_status(32'h0000_FFFF, 32'h0000_0001, "after the ratio pictures");
+  endtask
+
+  task automatic test_backtoback();
+    picture first;
+    picture second;
+    picture third;
+    model_stats stats = new();
+    int status;
+    u_source.gap_percent = 5;
+    first = two_to_one(1, 256, 64, 40'h01_0000_0000);
+
+    // the second runs at 3:1 through the same tables, into its own buffers
+    second = new(2);
+    second.src_w = 192;
+    second.src_h = 64;
+    second.h_step = 'h30000;
+    second.v_step = 'h30000;
+    second.h_init_y = 'h10000;
+    second.h_init_c = 'h04000;
+    second.v_init_y = 'h18000;
+    second.v_init_c = 'h0C000;
+    second.seed = seed * 10 + 2;
+    second.fit();
+    second.place(40'h02_0000_0000, 16);
+    third = two_to_one(3, 128, 64, 40'h03_0000_0000);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(first, second, third));
+
+    start_picture(first, stats);
+    prepare_picture(second, stats);
+    u_source.enqueue(second);
+    wait_running();
+
+    // a coefficient write while running is refused and leaves the table
+    reg_refused(REG_COEF + 3, 'h0155, "coefficient write while running");
+    reg_expect(REG_COEF + 3, coefs.word[3], "coefficient after the refused write");
+    expect_status(1 << ST_COEF_REFUSED, 1 << ST_COEF_REFUSED, "COEF_REFUSED");
+
+    // the second setup is written and armed while the first runs
+    note(second.describe());
+    setup_picture(second);
+    arm();
+    expect_status(1 << ST_ARMED, 1 << ST_ARMED, "second picture armed");
+
+    // setup writes after ARM are refused, the armed setup stands
+    reg_refused(REG_BASE_Y_LO, 'h7700_0000, "setup write after ARM");
+    reg_refused(REG_DST_SIZE, 'h0002_0002, "setup write after ARM");
+    expect_status(1 << ST_SETUP_REFUSED, 1 << ST_SETUP_REFUSED, "SETUP_REFUSED");
+    reg_expect(REG_BASE_Y_LO, second.setup_value(8), "armed BASE_Y_LO");
+    reg_expect(REG_DST_SIZE, second.setup_value(1), "armed DST_SIZE");
+    arm();
+
+    finish_picture(first);
+
+    // once the second has started, setup writes go to the pending copy again
+    begin
+      longint deadline = cycle + 40000;
+      do read_status(status); while (status[ST_ARMED] && cycle < deadline);
+      if (status[ST_ARMED]) fail("the second picture never started");
+    end
+    prepare_picture(third, stats);
+    setup_picture(third);
+    arm();
+    u_source.enqueue(third);
+    finish_picture(second);
+    finish_picture(third);
+    note($sformatf("first beats waited %0d, %0d and %0d cycles", u_source.first_beat_wait[0],
+                   u_source.first_beat_wait[1], u_source.first_beat_wait[2]));
+    if (u_source.first_beat_wait[1] < 8)
+      fail($sformatf("the second picture's tuser beat was taken %0d cycles after it was offered, before the first drained",
+                     u_source.first_beat_wait[1]));
+
+    expect_status(32'h0000_00FF, (1 << ST_IDLE) | (1 << ST_COEF_REFUSED) | (1 << ST_SETUP_REFUSED),
+                  "after three pictures");
+    reg_write(REG_CTRL, CTRL_CLEAR);
+    expect_status(32'hFFFF_00FF, 32'h0003_0001, "after CLEAR");
+  endtask
+
+  task automatic test_axi_stall();
+    picture pic;
+    picture second;
+    model_stats stats = new();
+    int status;
+    u_source.gap_percent = 10;
+    u_slave.aw_stall_percent = 45;
+    u_slave.w_stall_percent = 45;
+    u_slave.b_delay_max = 60;
+    pic = two_to_one(1, 256, 64, 40'h00_7000_0040);
+    second = two_to_one(2, 128, 64, 40'h00_7100_0000);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic, second));
+
+    // an error response, and the last response held back
+    u_slave.error_burst = u_slave.aw_count + 9;
+    u_slave.final_bytes = u_slave.bytes_total + pic.output_bytes();
+    u_slave.final_hold = 600;
+    start_picture(pic, stats);
+    while (u_slave.picture_bytes(pic.number) < pic.output_bytes()) wait_ns(5.0);
+    read_status(status);
+    if (!status[ST_RUNNING] || status[31:16] != 0)
+      fail($sformatf("STATUS %08h with the last write response outstanding, expected RUNNING and no picture", status));
+    finish_picture(pic);
+    expect_status(32'h0000_00FF, (1 << ST_IDLE) | (1 << ST_WRITE_ERROR), "after an error response");
+    reg_write(REG_CTRL, CTRL_CLEAR);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after CLEAR");
+
+    // an unknown response ID
+    pic = second;
+    u_slave.bad_id_burst = u_slave.aw_count + 4;
+    u_slave.b_delay_max = 200;
+    start_picture(pic, stats);
+    finish_picture(pic);
+    expect_status(32'h0000_00FF, (1 << ST_IDLE) | (1 << ST_WRITE_ERROR), "after an unknown response ID");
+  endtask
+
+  task automatic test_ring();
+    picture pic;
+    model_stats stats = new();
+    longint value;
+    longint patterns[int];
+    int chosen[$];
+    int accesses;
+    int last_key;
+
+    // coefficients read back as their sign-extended fields, over every table and tap
+    for (int n = 0; n < 64; n++) begin
+      int index = (n * 97 + 5) % COEFS;
+      int width = index < 512 ? 10 : 8;
+      int written = int'(random.next());
+      int field = written & ((1 << width) - 1);
+      coefs.word[index] = field >= (1 << (width - 1)) ? field - (1 << width) : field;
+      reg_write(REG_COEF + index, written);
+      chosen.push_back(index);
+    end
+    foreach (chosen[n]) reg_expect(REG_COEF + chosen[n], coefs.word[chosen[n]], "coefficient read-back");
+
+    // every bank and context SRAM, written and read back while idle
+    for (int memory = 0; memory < MEM_BANKS + MEM_CONTEXTS; memory++) begin
+      int top = memory < MEM_BANKS ? 127 : 63;
+      int word = (memory * 37 + 11) % (top + 1);
+      patterns[memory * 256 + word] = mt_pattern(memory, word);
+      mt_write(memory, word, patterns[memory * 256 + word]);
+      if (memory % 11 == 0 || memory >= MEM_BANKS) begin
+        patterns[memory * 256 + top] = mt_pattern(memory, top);
+        mt_write(memory, top, patterns[memory * 256 + top]);
+      end
+    end
+    foreach (patterns[key]) begin
+      mt_read(key / 256, key % 256, value);
+      if (value != patterns[key])
+        fail($sformatf("memory %0d word %0d reads %016h, written %016h", key / 256, key % 256, value, patterns[key]));
+    end
+
+    // word bits above the context SRAM's depth are ignored
+    mt_write(45, 69, 64'h0123_4567_89AB_CDEF);
+    mt_read(45, 5, value);
+    if (value != 64'h0123_4567_89AB_CDEF)
+      fail($sformatf("context SRAM 45 word 5 reads %016h after a write to word 69", value));
+
+    // accesses during a picture
+    u_source.gap_percent = 10;
+    pic = two_to_one(1, 128, 64, 40'h00_0800_0000);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
+    start_picture(pic, stats);
+    wait_running();
+    reg_refused(REG_COEF + 513, 'h0011, "coefficient write while running");
+    reg_expect(REG_COEF + 513, coefs.word[513], "coefficient read while running");
+    reg_write(REG_MT_ADDR, 44);
+    reg_refused(REG_MT_CMD, 1, "context SRAM read while running");
+    reg_write(REG_MT_ADDR, 47 | (3 << 8));
+    reg_write(REG_MT_WDATA_LO, 'h0);
+    reg_refused(REG_MT_CMD, 2, "context SRAM write while running");
+
+    // bank test writes to words the picture never uses (it uses addresses 0 and 64 at this size), and test reads of
+    // words it does use, until the picture ends
+    accesses = 0;
+    while (u_slave.picture_bytes(pic.number) < pic.output_bytes() && accesses < 40) begin
+      int bank = (accesses * 7 + 3) % MEM_BANKS;
+      int word = 96 + accesses % 32;
+      last_key = bank * 256 + word;
+      patterns[last_key] = mt_pattern(bank, word);
+      mt_write(bank, word, patterns[last_key]);
+      mt_read((accesses * 5) % MEM_BANKS, accesses % 2 == 0 ? 0 : 64, value);
+      accesses++;
+    end
+    note($sformatf("%0d bank test writes and reads during the picture, the last read %016h", accesses, value));
+    if (accesses < 5) fail("the picture ended before five bank test accesses");
+    finish_picture(pic);
+    mt_read(last_key / 256, last_key % 256, value);
+    if (value != patterns[last_key])
+      fail($sformatf("bank %0d word %0d, written during the picture, reads %016h right after it, written %016h",
+                     last_key / 256, last_key % 256, value, patterns[last_key]));
+    expect_status(32'h0000_00FF, (1 << ST_IDLE) | (1 << ST_COEF_REFUSED) | (1 << ST_MTEST_REFUSED), "sticky bits");
+    reg_write(REG_CTRL, CTRL_CLEAR);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after CLEAR");
+
+    // bank words outside the picture's addresses hold what the test wrote
+    foreach (patterns[key]) begin
+      int memory = key / 256;
+      int word = key % 256;
+      if (memory >= MEM_BANKS || word == 0 || word == 64 || (word < 96 && memory % 4 != 0)) continue;
+      mt_read(memory, word, value);
+      if (value != patterns[key])
+        fail($sformatf("bank %0d word %0d reads %016h after the picture, written %016h", memory, word, value,
+                       patterns[key]));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    picture first;
+    picture second;
+    model_stats stats = new();
+    ring_request outstanding;
+    ring_request early;
+    ring_request during_write;
+    ring_request during_read;
+    int returned_before;
+    int sampled[6] = '{0, 5, 300, 511, 600, 767};
+    real arrival;
+    u_slave.aw_stall_percent = 20;
+    u_slave.w_stall_percent = 20;
+    u_slave.b_delay_max = 20;
+    first = two_to_one(1, 256, 64, 40'h00_2000_0000);
+    second = two_to_one(2, 128, 64, 40'h00_3000_0000);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(first));
+    start_picture(first, stats);
+    wait_superblocks(3);
+
+    // a read taken on the edge just before the reset
+    outstanding = u_ring.post(KIND_READ, REG_V_STEP, 0);
+    wait_sampled(outstanding);
+    returned_before = u_ring.returned_reads;
+    u_slave.drop_picture(first.number);
+    u_source.clear();
+    fork
+      reset_pulse(1, 0);
+      begin
+        // frames sent during the reset come back unchanged
+        repeat (4) @(posedge ring_clk);
+        during_write = u_ring.post(KIND_WRITE, REG_DST_SIZE, 'h00AA_00BB, -1, 1);
+        during_read = u_ring.post(KIND_READ, REG_ID, 0, -1, 1);
+      end
+      begin
+        // the reset falls just after a ring_clk rising edge and lasts whole ring periods, so this read is driven
+        // on the falling edge after the release and reaches the node on the first rising edge after it
+        #(reset_ns - 1.0);
+        u_source.enqueue(second);
+        early = u_ring.post(KIND_READ, REG_ID, 0, -1, 1);
+      end
+    join
+    u_ring.wait_done(during_write);
+    u_ring.wait_done(during_read);
+    if (during_write.result != RES_RETURNED) fail($sformatf("a write sent during the core reset ended with outcome %0d",
+                                                            during_write.result));
+    if (during_read.result != RES_RETURNED) fail($sformatf("a read sent during the core reset ended with outcome %0d",
+                                                           during_read.result));
+    u_ring.wait_done(early);
+    arrival = early.driven_at + RING_HALF_NS;
+    if (arrival > u_ring.core_release_at + 0.01 || arrival < u_ring.core_release_at - 0.01)
+      fail($sformatf("the read meant for the first ring edge after the core reset came at %0.3f ns, the edge at %0.3f",
+                     arrival, u_ring.core_release_at));
+    if (early.result == RES_DATA && early.rdata != ID_BASE + lanes)
+      fail($sformatf("ID reads %08h after the core reset", early.rdata));
+    if (early.result != RES_DATA && early.result != RES_RETURNED)
+      fail($sformatf("the read on the first ring edge after the core reset ended with outcome %0d", early.result));
+    note($sformatf("the read on the first ring edge after the core reset was %s",
+                   early.result == RES_DATA ? "answered" : "returned"));
+    u_ring.wait_done(outstanding);
+    if (outstanding.result != RES_DATA || (outstanding.rdata != 'h20000 && outstanding.rdata != 0))
+      fail($sformatf("the read outstanding at the reset ended with outcome %0d data %08h", outstanding.result,
+                     outstanding.rdata));
+    note($sformatf("the read outstanding at the reset was %s", u_ring.returned_reads > returned_before ?
+                   "returned and sent again" : "answered"));
+
+    // every register is back at its reset value
+    expect_status(-1, 32'h0000_0001, "after the core reset");
+    for (int i = 0; i < SETUP_REGS; i++) reg_expect(REG_SRC_SIZE + i, 0, "setup after the core reset");
+    foreach (sampled[i]) reg_expect(REG_COEF + sampled[i], 0, "coefficient after the core reset");
+
+    // a whole picture after the reset, from the beat held since the release
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(second));
+    note(second.describe());
+    prepare_picture(second, stats);
+    setup_picture(second);
+    arm();
+    finish_picture(second);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after the picture");
+  endtask
+
+  task automatic test_ring_reset();
+    picture first;
+    picture second;
+    model_stats stats = new();
+    ring_request lost;
+    ring_request early;
+    u_source.gap_percent = 10;
+    u_slave.aw_stall_percent = 20;
+    u_slave.w_stall_percent = 20;
+    u_slave.b_delay_max = 20;
+    first = two_to_one(1, 256, 64, 40'h00_2000_0000);
+    second = two_to_one(2, 128, 64, 40'h00_3000_0000);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(first, second));
+    start_picture(first, stats);
+    wait_superblocks(2);
+
+    // a read in flight is dropped with the ring
+    lost = u_ring.post(KIND_READ, REG_STATUS, 0);
+    wait_sampled(lost);
+    reset_pulse(0, 1);
+    if (lost.result != RES_DROPPED && lost.result != RES_DATA)
+      fail("the read in flight at the ring reset was neither answered nor dropped");
+
+    early = u_ring.post(KIND_READ, REG_ID, 0);
+    u_ring.wait_done(early);
+    if (early.result != RES_DATA || early.rdata != ID_BASE + lanes)
+      fail($sformatf("the first read after the ring reset ended with outcome %0d data %08h", early.result,
+                     early.rdata));
+    else if (early.taken_edge - u_ring.ring_release_edge > 6)
+      fail($sformatf("the first read after the ring reset was taken %0d edges after the release",
+                     early.taken_edge - u_ring.ring_release_edge + 1));
+    note($sformatf("the first read after the ring reset came back %0d times, was taken on edge %0d after the release",
+                   early.bounces, early.taken_edge - u_ring.ring_release_edge + 1));
+
+    // the core kept its setup and tables
+    reg_expect(REG_SRC_SIZE, first.setup_value(0), "pending SRC_SIZE after the ring reset");
+    reg_expect(REG_BASE_Y_LO, first.setup_value(8), "pending BASE_Y_LO after the ring reset");
+    reg_expect(REG_COEF + 20, coefs.word[20], "coefficient after the ring reset");
+    expect_status((1 << ST_RUNNING) | 32'hFFFF_00F8, 1 << ST_RUNNING, "running through the ring reset");
+    finish_picture(first);
+
+    // the ring works for the next picture
+    start_picture(second, stats);
+    finish_picture(second);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after the pictures");
+  endtask
+
+  // a value that a picture's setup could hold: steps from 2.0 to 8.0, positions below 16.0
+  function automatic int legal_setup(int index);
+    int value = int'(random.next()) & setup_mask(index);
+    if (index == 2 || index == 3) value = random.range('h20000, 'h80000);
+    if (index >= 4 && index <= 7) value = random.range(0, 'hFFFFF);
+    return value;
+  endfunction
+
+  task automatic test_reset_sweep();
+    int shadow[SETUP_REGS];
+    int target = 5;
+    int number = 10;
+    picture pic;
+    model_stats stats = new();
+    foreach (shadow[i]) shadow[i] = 0;
+
+    // a register write crossing from the ring to the core, reset in each clk cycle of the way
+    for (int variant = 0; variant < 3; variant++) begin
+      bit core = variant != 1;
+      bit ring = variant != 0;
+      string outcomes = "";
+      if (variant == 1) begin
+        for (int i = 0; i < SETUP_REGS; i++) begin
+          shadow[i] = legal_setup(i);
+          reg_write(REG_SRC_SIZE + i, shadow[i]);
+        end
+        sync();
+      end
+      for (int offset = 0; offset < 16; offset++) begin
+        ring_request write;
+        ring_request read;
+        int value = legal_setup(target);
+        int data;
+        if (value == shadow[target]) value ^= 1;
+        write = u_ring.post(KIND_WRITE, REG_SRC_SIZE + target, value, -1, 1);
+        read = u_ring.post(KIND_READ, REG_SRC_SIZE + target, 0, -1, 1);
+        wait_sampled(write);
+        repeat (offset) @(posedge clk);
+        #(0.25 * period_ns);
+        reset_pulse(core, ring);
+        u_ring.wait_done(read);
+        outcomes = {outcomes, read.result == RES_DATA ? "a" : read.result == RES_RETURNED ? "r" : "-"};
+        if (read.result == RES_DATA && read.rdata != value)
+          fail($sformatf("reset %0d offset %0d: read after the write returned %08h, written %08h", variant, offset,
+                         read.rdata, value));
+
+        // the first access after the reset, then nothing changed but the register written; three registers a time
+        // in turn, and all of them at the last offset
+        for (int i = 0; i < SETUP_REGS; i++) begin
+          if (offset < 15 && i != target && (i - offset * 2 + SETUP_REGS) % SETUP_REGS >= 2) continue;
+          reg_read(REG_SRC_SIZE + i, data);
+          if (core) begin
+            if (data != 0) fail($sformatf("core reset at offset %0d: register %03h reads %08h after the reset", offset,
+                                          REG_SRC_SIZE + i, data));
+          end else if (i == target) begin
+            outcomes = {outcomes, data == value ? "N" : "O"};
+            if (data != shadow[i] && data != value)
+              fail($sformatf("ring reset at offset %0d: written register reads %08h, old %08h, new %08h", offset, data,
+                             shadow[i], value));
+          end else if (data != shadow[i]) begin
+            fail($sformatf("ring reset at offset %0d: register %03h changed from %08h to %08h", offset,
+                           REG_SRC_SIZE + i, shadow[i], data));
+          end
+          shadow[i] = core ? 0 : data;
+        end
+        expect_status(-1, 32'h0000_0001, $sformatf("reset %0d offset %0d", variant, offset));
+        u_ring.wait_done(write);
+        if (write.result == RES_RETURNED) note($sformatf("offset %0d: the write was not taken", offset));
+      end
+      note($sformatf("%s reset across a register write, read outcome (and value) by offset: %s",
+                     variant == 0 ? "core" : variant == 1 ? "ring" : "both", outcomes));
+    end
+
+    // core reset, alone and with the ring, in each cycle across the first burst's address, data and response
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        longint seen;
+        longint deadline;
+        pic = two_to_one(number, 128, 64, 40'h00_4000_0000 + 40'(number) * 'h10_0000);
+        number++;
+        prepare_picture(pic, stats, 0);
+        setup_picture(pic);
+        arm();
+        seen = u_slave.awvalid_cycles;
+        u_source.enqueue(pic);
+        deadline = cycle + 10000;
+        while (u_slave.awvalid_cycles == seen && cycle < deadline) @(posedge clk);
+        if (u_slave.awvalid_cycles == seen) fail("no write burst started");
+        repeat (offset) @(posedge clk);
+        #(0.25 * period_ns);
+        u_slave.drop_picture(pic.number);
+        u_source.clear();
+        reset_pulse(1, variant == 1);
+        expect_status(-1, 32'h0000_0001, $sformatf("core reset %0d cycles into the bursts", offset));
+      end
+    end
+
+    // a whole picture afterwards
+    pic = two_to_one(number, 128, 64, 40'h00_6000_0000);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
+    start_picture(pic, stats);
+    finish_picture(pic);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after the sweep");
+  endtask
+
+  task automatic test_powerup();
+    picture pic;
+    model_stats stats = new();
+    ring_request early;
+    early = u_ring.post(KIND_READ, REG_ID, 0);
+    u_ring.wait_done(early);
+    if (early.result != RES_DATA || early.rdata[31:8] != 24'h53434C)
+      fail($sformatf("the first read after power-up ended with outcome %0d data %08h", early.result, early.rdata));
+    else if (early.taken_edge - u_ring.ring_release_edge > 6)
+      fail($sformatf("the first read after power-up was taken %0d edges after the release",
+                     early.taken_edge - u_ring.ring_release_edge + 1));
+    note($sformatf("the first read after power-up came back %0d times, was taken on edge %0d after the release",
+                   early.bounces, early.taken_edge - u_ring.ring_release_edge + 1));
+    read_id();
+
+    // reset values
+    reg_expect(REG_STATUS, 1, "STATUS at power-up");
+    reg_expect(REG_CTRL, 0, "CTRL at power-up");
+    for (int i = 0; i < SETUP_REGS; i++) reg_expect(REG_SRC_SIZE + i, 0, "setup at power-up");
+    for (int addr = REG_MT_ADDR; addr <= REG_MT_RDATA_HI; addr++) reg_expect(addr, 0, "test register at power-up");
+    for (int i = 0; i < COEFS; i += 97) reg_expect(REG_COEF + i, 0, "coefficient at power-up");
+    reg_expect(REG_COEF + COEFS - 1, 0, "coefficient at power-up");
+
+    // the picture whose first beat waits since the release
+    pic = powerup_picture;
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
+    note(pic.describe());
+    prepare_picture(pic, stats);
+    setup_picture(pic);
+    arm();
+    finish_picture(pic);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after the picture");
+  endtask
+
+  task automatic test_extreme();
+    picture pic;
+    model_stats stats = new();
+    pic = two_to_one(1, 128, 64, 40'h00_0400_0000);
+    pic.pattern = FLAT;
+    pic.flat = 1023;
+    load_coefs("tests/cases/coef_extreme.hex", phases_of(pic));
+    start_picture(pic, stats);
+
+    // the model itself must reach the case
+    note($sformatf("extreme: %0d results saturated at -2047, partial sums %0d to %0d", stats.h_sat_low, stats.v_sum_min,
+                   stats.v_sum_max));
+    if (stats.h_sat_low == 0 || stats.v_sum_max != 4 * 2047 * 128 || stats.v_sum_min != -4 * 2047 * 127)
+      fail("bench: the extreme picture does not reach the largest partial sums");
+    foreach (u_slave.planes[i]) begin
+      plane_buffer buffer = u_slave.planes[i];
+      foreach (buffer.expected[k])
+        if (buffer.expected[k] != (buffer.plane == 0 ? 1023 : 0)) begin
+          fail($sformatf("bench: extreme model gives %0d in plane %0d", buffer.expected[k], buffer.plane));
+          break;
+        end
+    end
+    finish_picture(pic);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after the extreme picture");
+  endtask
+
+  task automatic end_run();
+    sync();
+    u_ring.drain();
+    if (u_ring.pending() != 0) fail($sformatf("ring: %0d requests unsettled at the end", u_ring.pending()));
+    if (!u_slave.quiet()) fail("axi: write data or responses left at the end");
+    if (u_slave.planes.size() != 0) fail("bench: a picture was left unchecked");
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us;
+    string name;
+    limit_us = 150.0;
+    if ($value$plusargs("test=%s", name) && name == "wide") limit_us = 300.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
+    $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+  initial begin
+    rst_n = 0;
+    ring_rst_n = 0;
+    port_checks = 0;
+    pictures_done = 0;
+    lanes = 0;
+    coefs = new();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7353;
+    random = new(seed);
+    u_slave.random = new(seed + 1000);
+    u_source.random = new(seed + 2000);
+    reset_ns = 8 * 2 * RING_HALF_NS > 16 * period_ns ? 8 * 2 * RING_HALF_NS : 16 * period_ns;
+    note($sformatf("test %s, seed %0d, clk %0.4f ns, resets %0.1f ns", test, seed, period_ns, reset_ns));
+
+    // both resets from power-up, nothing else
+    if (test == "powerup") begin
+      powerup_picture = two_to_one(1, 128, 64, 40'h00_0100_0000);
+      u_source.enqueue(powerup_picture);
+    end
+    #(reset_ns / 2.0);
+    port_checks = 1;
+    #(reset_ns / 2.0);
+    rst_n = 1;
+    ring_rst_n = 1;
+
+    if (test != "powerup") read_id();
+    case (test)
+      "workload": test_workload();
+      "wide": test_wide();
+      "ratios": test_ratios();
+      "backtoback": test_backtoback();
+      "axi_stall": test_axi_stall();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "reset_sweep": test_reset_sweep();
+      "powerup": test_powerup();
+      "extreme": test_extreme();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    end_run();
+  end
+
+endmodule
