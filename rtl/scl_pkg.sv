@@ -1,7 +1,7 @@
 package scl_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int SCAN_CHAINS = 16;
   localparam logic [5:0] NODE_ID = 6'd5;
 
@@ -34,7 +34,7 @@ package scl_pkg;
   localparam int PORTS = 4;
 
   // output stage
-  localparam int OUT_CREDITS = 8;
+  localparam int OUT_CREDITS = 16;
 
   typedef enum logic [1:0] {
     PLANE_Y = 2'd0,
