@@ -124,8 +124,9 @@ The outputs of superblock column ``n`` in a plane whose superblock is ``B`` colu
 are those whose window ends in it, ``floor((x + 4) / B) = n``. The last superblock column of a row also takes
 every output whose window ends beyond it. These outputs form the row's segment ``n``. Each input row of a
 superblock is filtered for its segment's outputs, ``LANES`` outputs a cycle in increasing ``k``, and one
-cycle never mixes input rows. At 2:1 with ``LANES`` = 4 a luma row takes eight cycles and a chroma row four,
-the same as its beats. The last superblock of a row has two more luma outputs a row and takes 896 cycles.
+cycle never mixes input rows. At 2:1 with ``LANES`` = 2 a luma row takes 16 cycles against its eight beats and
+a chroma row eight against four, so the lanes set the rate and ``s_axis_tready`` falls for half the time. The
+last superblock of a row has two more luma outputs and one more chroma output a row.
 
 The horizontal accumulator restarts at each row of a segment from the segment's first output, and each plane
 keeps its segment start for the next superblock column.
@@ -237,9 +238,25 @@ Throughput
 ~~~~~~~~~~
 
 At 2:1, a superblock with its chroma gives 3,072 horizontal outputs, so it takes ``3072 / LANES`` cycles: 768
-at ``LANES`` = 4, one input beat a cycle, and 1,536 at ``LANES`` = 2. ``LANES`` = 3 is in the accepted range
-but cannot keep the rate, because a cycle never mixes input rows, so a superblock would take 1,088 cycles.
-The last superblock of a row takes 896 cycles at ``LANES`` = 4.
+at ``LANES`` = 4, one input beat a cycle, enough for 8K at 120 pictures a second, and 1,536 at ``LANES`` = 2,
+enough for 8K at 60. ``LANES`` = 3 is in the accepted range but cannot keep the rate, because a cycle never
+mixes input rows, so a superblock would take 1,088 cycles. The last superblock of a row takes 896 cycles at
+``LANES`` = 4 and 1,664 at ``LANES`` = 2. The first superblock of a row has two luma outputs and one chroma
+output a row fewer, so it takes 1,408 cycles at ``LANES`` = 2.
+
+``LANES`` is 2. It was chosen at trial synthesis, as the setting whose size comes nearest the planned 82,000
+placed instances. Both settings miss it:
+
+================= ===================== ==========================================
+``LANES``         synthesized cells     placed instances (cells, taps, repair)
+================= ===================== ==========================================
+4                 106,400               128,400, measured after placement
+2                 90,700                about 112,000, estimated
+================= ===================== ==========================================
+
+The planned size is therefore corrected to about 112,000 placed instances. The horizontal filter and the lane
+windows are what the lane count scales. The slot table (768 slots in flops), the coefficient tables (7,168
+flops) and the bank crossbar do not scale with it.
 
 The throughput figure ``sb_cycles`` is measured at the stream port in a sustained 2:1 picture with no
 back-pressure on the write master. For each superblock that is not the last of its row, and is followed by
