@@ -3,7 +3,6 @@ TOP := mokolo_scl
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
-include $(wildcard tools/tools.mk)
 include $(wildcard flow/flow.mk)
 
 .PHONY: help bench model model-tests ci
@@ -21,3 +20,29 @@ model:
 
 model-tests:
 	python3 -m pytest -q model
+
+# continuous integration at full size: function, model tests, flow through placement, early sign-off
+# and the floorplan check; each step is counted, and the first failure does not hide the others
+CI_STEPS = ci-function ci-model ci-flow ci-early
+.PHONY: $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j 8
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+ci-flow:
+	$(MAKE) -f flow/flow.mk placed
+
+ci-early:
+	signoff run $(CONFIG) --early $(BUILD)/$(TOP)/3_place.def --out $(BUILD)/signoff/ci-early -j 8
