@@ -7,3 +7,20 @@ export LAYOUT_HOOKS = tools/hooks
 
 # pictures: OpenROAD without its window draws a DEF, which laypnr cannot
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# GDS merge: KLayout's Python module
+GDS_RUN = $(PYTHON_EXE)
+
+# simulation: Poppy, in four states unless a random two-state start is asked for
+SIM_RUN = poppy sim --threads 4
+SIM_TOP = --top
+SIM_NETLIST = -nospecify
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module mokolo_scl
+
+# equivalence: gatesyn writes the inner stages and the reference, eqcheck proves the netlist
+EQUIV_STAGES_RUN = gatesyn tools/synth_stages.tcl
+# $(call EQUIV_REFERENCE_RUN,LIBERTY,REFERENCE,FINDINGS) followed by the RTL files
+EQUIV_REFERENCE_RUN = gatesyn ref --top mokolo_scl --remove-port scan_out $(addprefix --lib ,$(1)) -o $(2) --findings $(3)
+EQUIV_JOB = tools/equivalence.yaml
+EQUIV_RUN = eqcheck --config
+EQUIV_VERDICT = grep -h -o 'Verdict: [^:]*'
