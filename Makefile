@@ -4,6 +4,7 @@ BUILD := build
 CONFIG := signoff/$(TOP).toml
 
 include $(wildcard flow/flow.mk)
+include $(wildcard checks/checks.mk)
 
 .PHONY: help bench model model-tests ci
 

@@ -1,0 +1,134 @@
+source flow/setup.tcl
+set database $::env(CLOCK_TREE_DB)
+set report_file $::env(CLOCK_SKEW_REPORT)
+set skew_max $::env(CLOCK_SKEW_MAX)
+set lead_min $::env(REGISTER_FILE_LEAD_MIN)
+set lead_aim $::env(REGISTER_FILE_LEAD_AIM)
+
+read_db $database
+
+# the constraints take the port budgets from the built tree, as in the flow's later stages
+set ::clock_tree_built 1
+read_sdc constraints/mokolo_scl.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# the tree's own figures, without the derates for on-chip variation
+unset_timing_derate
+if {[string match 6_final* [file tail $database]]} {
+  set spef [file join [file dirname $report_file] clock_skew.spef]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# sinks
+set register_pins {}
+set register_file_pins {}
+set port_pins {}
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+  set name [get_full_name $pin]
+  if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_file_pins $pin
+  } else {
+    lappend register_pins $pin
+    if {[regexp {^u_psum/g_port\[\d+\]\.u_port/} $name]} {
+      lappend port_pins $pin
+    }
+  }
+}
+
+set failures {}
+set out [open $report_file w]
+puts $out "database $database"
+puts $out "sinks: [llength $register_pins] register clock pins, [llength $register_file_pins] register file clock pins,\
+  [llength $port_pins] of them update port registers"
+if {[llength $register_file_pins] == 0 || [llength $port_pins] == 0} {
+  lappend failures "no register file or update port clock pins found"
+}
+
+# late arrival of the rising edge at each sink, by clock
+proc arrivals {pins scene} {
+  set found [dict create]
+  set unclocked {}
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene $scene $pin }
+    if {![regexp {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    dict lappend found $clock $late
+  }
+  return [list $found $unclocked]
+}
+
+proc spread {values} {
+  set least [tcl::mathfunc::min {*}$values]
+  set most [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list $least $mean $most]
+}
+
+puts $out ""
+puts $out [format "%-6s %-9s %-15s %7s %9s %9s %9s %9s" corner clock sinks count min_ps mean_ps max_ps skew_ps]
+set summary {}
+foreach scene {slow fast} {
+  lassign [arrivals $register_pins $scene] registers unclocked
+  if {[llength $unclocked] > 0} {
+    lappend failures "$scene: [llength $unclocked] register clock pins without a clock arrival, such as [lindex $unclocked 0]"
+  }
+  foreach clock {clk ring_clk} {
+    if {![dict exists $registers $clock]} {
+      lappend failures "$scene: no register on $clock"
+      continue
+    }
+    lassign [spread [dict get $registers $clock]] least mean most
+    set skew [expr {$most - $least}]
+    puts $out [format "%-6s %-9s %-15s %7d %9.1f %9.1f %9.1f %9.1f" $scene $clock registers \
+      [llength [dict get $registers $clock]] $least $mean $most $skew]
+    lappend summary [format "%s %s skew %.1f ps, insertion %.0f to %.0f ps" $scene $clock $skew $least $most]
+    if {$skew > $skew_max} {
+      lappend failures [format "%s: %s register skew %.1f ps over %.1f ps" $scene $clock $skew $skew_max]
+    }
+  }
+
+  # the register files' clock pins lead the update port registers
+  lassign [arrivals $port_pins $scene] ports unclocked
+  lassign [arrivals $register_file_pins $scene] files unclocked_files
+  if {[llength $unclocked_files] > 0 || ![dict exists $files clk] || ![dict exists $ports clk]} {
+    lappend failures "$scene: register file or update port clock pins without a clk arrival"
+    continue
+  }
+  lassign [spread [dict get $ports clk]] port_least port_mean port_most
+  lassign [spread [dict get $files clk]] least mean most
+  puts $out [format "%-6s %-9s %-15s %7d %9.1f %9.1f %9.1f %9.1f" $scene clk "update ports" \
+    [llength [dict get $ports clk]] $port_least $port_mean $port_most [expr {$port_most - $port_least}]]
+  puts $out [format "%-6s %-9s %-15s %7d %9.1f %9.1f %9.1f %9.1f" $scene clk "register files" \
+    [llength [dict get $files clk]] $least $mean $most [expr {$most - $least}]]
+  set lead_least [expr {$port_mean - $most}]
+  set lead_mean [expr {$port_mean - $mean}]
+  lappend summary [format "%s register file lead %.1f ps (mean %.1f)" $scene $lead_least $lead_mean]
+  if {$lead_least < $lead_min} {
+    lappend failures [format "%s: a register file clock pin leads the update ports by %.1f ps, under %.1f ps" \
+      $scene $lead_least $lead_min]
+  }
+  if {$scene eq "slow"} {
+    puts $out [format "slow register file lead: least %.1f ps, mean %.1f ps, aimed at %.1f ps" \
+      $lead_least $lead_mean $lead_aim]
+  }
+}
+
+puts $out ""
+puts $out [join $summary \n]
+foreach failure $failures {
+  puts $out "FAIL $failure"
+}
+close $out
+
+if {[llength $failures] > 0} {
+  puts "clock-skew: FAIL [lindex $failures 0][expr {[llength $failures] > 1 ? " (and [expr {[llength $failures] - 1}] more)" : ""}]"
+} else {
+  puts "clock-skew: PASS [join $summary {; }] in [file tail $database]"
+}
