@@ -93,9 +93,49 @@ module scl_out
   assign entry_spill = |(lane_valid & lane_upper);
   assign entry_close = fin_head.seg_last || fin_head.pic_last;
 
+  // open row segments by row parity
+  // at the bottom edge of a plane rows j and j+1 finish on one input row and their entries interleave. The
+  // segment that opens second is held whole in the packer and written after it closes. A marker closes both.
+  logic entry_parity;
+  logic [1:0] segment_open;
+  logic [1:0] segment_held;
+  logic own_open;
+  logic other_open;
+  logic entry_opens;
+  logic entry_hold;
+  logic close_all;
+  logic entry_release;
+
+  assign entry_parity = fin_head.row[0];
+  assign own_open = segment_open[entry_parity];
+  assign other_open = segment_open[!entry_parity];
+  assign entry_opens = entry_data && !own_open;
+  assign entry_hold = entry_data && (own_open ? segment_held[entry_parity] : other_open);
+  assign close_all = entry_close && !entry_data;
+  assign entry_release = entry_close && (entry_hold || (close_all && segment_held != '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_open <= '0;
+      segment_held <= '0;
+    end else if (fin_head.valid) begin
+      if (close_all) begin
+        segment_open <= '0;
+        segment_held <= '0;
+      end else if (entry_data) begin
+        segment_open[entry_parity] <= !entry_close;
+        segment_held[entry_parity] <= entry_hold && !entry_close;
+      end
+    end
+  end
+
   // input buffer
   typedef struct packed {
     logic [1:0] plane;
+    logic data;
+    logic opens;
+    logic hold;
+    logic release_held;
     logic close;
     logic pic_last;
     logic completes;
@@ -113,6 +153,10 @@ module scl_out
   logic entries_full;
 
   assign arrival.plane = fin_head.plane;
+  assign arrival.data = entry_data;
+  assign arrival.opens = entry_opens;
+  assign arrival.hold = entry_hold;
+  assign arrival.release_held = entry_release;
   assign arrival.close = entry_close;
   assign arrival.pic_last = fin_head.pic_last;
   assign arrival.completes = entry_completes;
@@ -138,20 +182,11 @@ module scl_out
   );
 
   // row address of each segment, from its first entry with samples
-  logic segment_open;
   logic segment_start;
   logic address_valid;
   logic [39:4] address;
 
-  assign segment_start = fin_head.valid && entry_data && !segment_open;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      segment_open <= 1'b0;
-    end else if (fin_head.valid) begin
-      segment_open <= (segment_open || entry_data) && !entry_close;
-    end
-  end
+  assign segment_start = fin_head.valid && entry_opens;
 
   scl_out_address u_address (
     .clk     (clk),
@@ -213,6 +248,10 @@ module scl_out
     .rst_n           (rst_n),
     .entry_ready     (!entry_empty),
     .entry_plane     (entry.plane),
+    .entry_data      (entry.data),
+    .entry_opens     (entry.opens),
+    .entry_hold      (entry.hold),
+    .entry_release   (entry.release_held),
     .entry_close     (entry.close),
     .entry_pic_last  (entry.pic_last),
     .entry_completes (entry.completes),
@@ -362,5 +401,10 @@ module scl_out
   // an entry on the input this cycle is not yet counted by the registered state, and the start of a picture
   // on this edge would change the setup under it
   assign addr_idle = idle && !fin_head.valid;
+
+  // only the two rows of one input row can be open together, and the end of a picture comes on the second
+  assert property (@(posedge clk) disable iff (!rst_n) !(segment_start && segment_held != '0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(fin_head.valid && fin_head.pic_last && entry_data && other_open));
 
 endmodule

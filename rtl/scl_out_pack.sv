@@ -6,6 +6,10 @@ module scl_out_pack
 
   input  logic entry_ready,
   input  logic [1:0] entry_plane,
+  input  logic entry_data,
+  input  logic entry_opens,
+  input  logic entry_hold,
+  input  logic entry_release,
   input  logic entry_close,
   input  logic entry_pic_last,
   input  logic entry_completes,
@@ -80,37 +84,77 @@ module scl_out_pack
   // taking an entry
   // an entry that closes its segment and spills into the next beat leaves two beats, and the second one
   // goes out alone on the next cycle (flush)
-  logic entry_data;
-  logic starting;
   logic take;
+  logic main_take;
+  logic hold_take;
   logic flush;
+  logic replay;
   logic step;
 
-  assign entry_data = |lane_valid;
-  assign starting = entry_data && !segment_active;
-  assign take = entry_ready && !flush_pending && beat_room && burst_room && (!starting || segment_ready);
+  logic held_active;
+  logic held_pending;
+  logic held_pic_end;
+  logic [1:0] held_plane;
+  logic [39:4] held_address;
+  logic [SLOTS-1:0] held_strobe;
+  logic [SLOTS-1:0][SAMPLE_W-1:0] held_data;
+  logic [SLOTS-1:0] replay_strobe;
+  logic [SLOTS-1:0][SAMPLE_W-1:0] replay_data;
+  logic replay_first;
+  logic replay_final;
+
+  assign take = entry_ready && !flush_pending && !held_pending && beat_room && burst_room
+             && (!entry_opens || segment_ready);
+  assign main_take = take && !entry_hold;
+  assign hold_take = take && entry_hold;
   assign flush = flush_pending && beat_room && burst_room;
-  assign step = take || flush;
   assign entry_pop = take;
-  assign segment_pop = take && starting;
+
+  // a held segment is replayed once it has closed, which is after the open segment has closed and flushed
+  assign replay = held_pending && beat_room && burst_room;
+  assign step = main_take || flush || replay;
+  assign segment_pop = take && entry_opens;
 
   // open beat address and burst limits
   logic [39:4] current_address;
   logic page_end;
   logic burst_end;
 
-  assign current_address = segment_active ? beat_address : segment_address;
+  always_comb begin
+    if (segment_active || !replay_first) begin
+      current_address = beat_address;
+    end else if (held_pending) begin
+      current_address = held_address;
+    end else begin
+      current_address = segment_address;
+    end
+  end
+
   assign page_end = &current_address[11:4];
   assign burst_end = &burst_count;
 
-  // merged beat
+  // merged beats
+  // each destination has a merge of its own, so that the hold flag only reaches enables and the replay
+  // select stays off the open beat
+  logic [SLOTS-1:0] source_strobe;
+  logic [SLOTS-1:0][SAMPLE_W-1:0] source_data;
   logic [SLOTS-1:0] entry_strobe;
+  logic [SLOTS-1:0] open_beat_strobe;
+  logic [SLOTS-1:0][SAMPLE_W-1:0] open_beat_data;
+  logic [SLOTS-1:0] held_beat_strobe;
+  logic [SLOTS-1:0][SAMPLE_W-1:0] held_beat_data;
 
-  assign entry_strobe = flush_pending ? '0 : lower_strobe;
-  assign beat_strobe = open_strobe | entry_strobe;
+  assign source_strobe = held_pending ? replay_strobe : open_strobe;
+  assign source_data = held_pending ? replay_data : open_data;
+  assign entry_strobe = (flush_pending || held_pending) ? '0 : lower_strobe;
+  assign beat_strobe = source_strobe | entry_strobe;
+  assign open_beat_strobe = open_strobe | entry_strobe;
+  assign held_beat_strobe = held_strobe | entry_strobe;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    assign beat_data[s] = entry_strobe[s] ? lower_data[s] : open_data[s];
+    assign beat_data[s] = entry_strobe[s] ? lower_data[s] : source_data[s];
+    assign open_beat_data[s] = entry_strobe[s] ? lower_data[s] : open_data[s];
+    assign held_beat_data[s] = entry_strobe[s] ? lower_data[s] : held_data[s];
   end
 
   // a beat leaves when its last slot is filled or its segment closes
@@ -119,24 +163,27 @@ module scl_out_pack
   assign entry_emit = entry_data
                     ? (entry_completes || entry_spill || entry_close)
                     : (entry_close && open_strobe != '0);
-  assign beat_write = flush || (take && entry_emit);
-  assign beat_last = flush || (entry_close && !entry_spill) || page_end || burst_end;
+  assign beat_write = flush || replay || (main_take && entry_emit);
+  assign beat_last = flush || page_end || burst_end || (held_pending ? replay_final : entry_close && !entry_spill);
 
   // a marker that closes a segment after its last beat has left ends the burst on that beat
-  assign beat_mark_last = take && !entry_data && entry_close && open_strobe == '0 && burst_count != '0;
+  assign beat_mark_last = main_take && !entry_data && entry_close && open_strobe == '0 && burst_count != '0;
 
   // bursts and picture ends
+  // the end of a picture waits behind a held segment that the same entry closes
   logic burst_closed;
   logic picture_end;
 
   assign burst_closed = (beat_write && beat_last) || beat_mark_last;
-  assign picture_end = (take && entry_pic_last && !entry_spill) || (flush && flush_pic_end);
+  assign picture_end = (take && entry_pic_last && !entry_spill && !entry_release)
+                    || (flush && flush_pic_end)
+                    || (replay && replay_final && held_pic_end);
   assign burst_push = burst_closed || picture_end;
   assign burst_present = burst_closed;
   assign burst_pic_end = picture_end;
   assign burst_address = burst_count == '0 ? current_address : burst_start;
   assign burst_length = beat_mark_last ? burst_count - 4'd1 : burst_count;
-  assign burst_plane = segment_active ? plane : entry_plane;
+  assign burst_plane = held_pending ? held_plane : (segment_active ? plane : entry_plane);
 
   // segment state
   always_ff @(posedge clk) begin
@@ -151,7 +198,7 @@ module scl_out_pack
         segment_active <= 1'b0;
         flush_pending <= 1'b0;
         flush_pic_end <= 1'b0;
-      end else if (take) begin
+      end else if (main_take) begin
         segment_active <= (segment_active || entry_data) && !(entry_close && !entry_spill);
         flush_pending <= entry_close && entry_spill;
         flush_pic_end <= entry_pic_last && entry_spill;
@@ -164,15 +211,15 @@ module scl_out_pack
       end
 
       if (beat_write) begin
-        open_strobe <= take ? upper_strobe : '0;
-      end else if (take) begin
-        open_strobe <= beat_strobe;
+        open_strobe <= main_take ? upper_strobe : '0;
+      end else if (main_take) begin
+        open_strobe <= open_beat_strobe;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (segment_pop) begin
+    if (main_take && entry_opens) begin
       plane <= entry_plane;
     end
   end
@@ -194,7 +241,7 @@ module scl_out_pack
       open_data <= upper_data;
       beat_address <= current_address + 36'd1;
     end else begin
-      open_data <= beat_data;
+      open_data <= open_beat_data;
       beat_address <= current_address;
     end
   end
@@ -212,9 +259,45 @@ module scl_out_pack
     burst_start <= current_address;
   end
 
-  assign busy = segment_active;
+  // held segment
+  scl_out_held u_held (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (hold_take && entry_opens),
+    .start_address (segment_address),
+    .write         (hold_take),
+    .complete      (entry_spill || (entry_completes && !entry_close)),
+    .write_plane   (entry_plane),
+    .write_data    (held_beat_data),
+    .write_strobe  (held_beat_strobe),
+    .upper_data    (upper_data),
+    .upper_strobe  (upper_strobe),
+    .close         (take && entry_release),
+    .close_pic_end (entry_pic_last),
+    .replay        (replay),
+    .replay_data   (replay_data),
+    .replay_strobe (replay_strobe),
+    .replay_first  (replay_first),
+    .replay_final  (replay_final),
+    .open_data     (held_data),
+    .open_strobe   (held_strobe),
+    .address       (held_address),
+    .plane         (held_plane),
+    .pic_end       (held_pic_end),
+    .active        (held_active),
+    .pending       (held_pending),
+    .scan_en       (scan_en)
+  );
+
+  assign busy = segment_active || held_active;
 
   // lanes of one entry are consecutive columns, and only an entry that completes its beat can spill
   assert property (@(posedge clk) disable iff (!rst_n) !(take && entry_spill && !entry_completes));
+
+  // the input side and the packer must agree on which segments are open
+  assert property (@(posedge clk) disable iff (!rst_n) !(main_take && entry_opens && segment_active));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(main_take && entry_data && !entry_opens && !segment_active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(held_pending && (segment_active || flush_pending)));
 
 endmodule
