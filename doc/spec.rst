@@ -209,6 +209,11 @@ the order their segments finish. ``awid`` is the plane (0 luma, 1 Cb, 2 Cr), ``a
 beat, and data beats follow the order of the addresses. A response with ``bresp`` other than OKAY, or with a
 ``bid`` above 2, sets ``WRITE_ERROR``. Every response is counted.
 
+When two output rows finish on one input row, the engine interleaves their entries. The output stage keeps at
+most two row segments open, one per row parity. The second to open is held whole (at most 34 samples, six beats)
+and written as its own bursts after the first segment closes, so bursts still leave in the order their
+segments finish.
+
 The output stage gives the partial-sum engine a credit for each cycle of finishes that its buffer can hold, so
 a write channel that is held back stalls issue, not the pipeline.
 
