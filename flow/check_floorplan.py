@@ -262,8 +262,9 @@ def main():
     result.check(sorted(contexts) == list(range(CONTEXTS)), f"{len(contexts)} context SRAMs found, {CONTEXTS} planned")
     for north, indexes in ((True, range(0, 22)), (False, range(22, 44))):
         row = [banks[index] for index in indexes if index in banks]
+        # flush with the core, to within the M4 pitch that puts the pins on tracks
         edge_ok = all(abs((box_of(bank, masters)[3] if north else box_of(bank, masters)[1])
-                          - (core[3] if north else core[1])) < 1e-3 for bank in row)
+                          - (core[3] if north else core[1])) < 0.048 for bank in row)
         ordered = sorted(row, key=lambda bank: bank[1])
         faults = []
         for pair in range(len(ordered) // 2):

@@ -31,6 +31,9 @@ PIN_CLEARANCE = 2.0
 M4_TRACK = (0.012, 0.048)
 M5_TRACK = (0.012, 0.048)
 
+# the register files' M4 pins stand 0.060 um above a multiple of 0.048 um from the lower edge in R0
+REGISTER_FILE_PIN_Y = 0.060
+
 
 def snap(value, step, mode=round):
     return mode(round(value / step, 6)) * step
@@ -39,6 +42,13 @@ def snap(value, step, mode=round):
 def on_track(value, track):
     offset, pitch = track
     return offset + round((value - offset) / pitch) * pitch
+
+
+# the router reaches a macro pin only on a track: the macro moves by less than a pitch, away from the core edge
+def pins_on_track(y, height, flipped, mode):
+    centre = height - REGISTER_FILE_PIN_Y if flipped else REGISTER_FILE_PIN_Y
+    offset, pitch = M4_TRACK
+    return offset + mode(round((y + centre - offset) / pitch, 6)) * pitch - centre
 
 
 def read_ports(netlist):
@@ -105,12 +115,13 @@ def main():
         index = bank % (BANKS // 2)
         pair, side = divmod(index, 2)
         x = row_x + pair * PAIR_W + side * (BANK_W + CHANNEL)
-        y = core[1] if south else core[3] - BANK_H
         # pins are on the left edge in R0: the west bank of a pair is flipped to face the channel
         if south:
             orient = "MX" if side else "R180"
+            y = pins_on_track(core[1], BANK_H, True, math.ceil)
         else:
             orient = "R0" if side else "MY"
+            y = pins_on_track(core[3] - BANK_H, BANK_H, False, math.floor)
         slots[f"bank {bank}"] = (x, y, orient)
 
     # context SRAMs along the west edge, pins facing east into the core
@@ -123,7 +134,7 @@ def main():
     ctx_x = core[0] + CTX_INSET
     for ctx in range(CONTEXTS):
         y = gap_low + ctx_gap + ctx * (CTX_H + ctx_gap)
-        slots[f"ctx {ctx}"] = (ctx_x, snap(y, 0.001), "MY")
+        slots[f"ctx {ctx}"] = (ctx_x, pins_on_track(y, CTX_H, False, round), "MY")
 
     # keep-out for the monitor, on whole rows and sites
     centre_x = die_w / 2

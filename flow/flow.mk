@@ -11,9 +11,14 @@ SIGNAL_LAYERS = M1-M7
 CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.65
 SETUP_MARGIN = 0
+# cell density (percent) in global placement beside the keep-out and down to the southern bank row, in the
+# strip above it, and the width (um) of both
+CORRIDOR_DENSITY = 5
+CORRIDOR_TOP_DENSITY = 40
+CORRIDOR_MARGIN = 14
 
 export BUILD_DIR RTL_DIR PLATFORM_DIR SYNTH_THREADS LAYOUT_THREADS
-export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN
+export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN CORRIDOR_DENSITY CORRIDOR_TOP_DENSITY CORRIDOR_MARGIN
 
 include tools/tools.mk
 
@@ -69,7 +74,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(FLOW_STAMPS)/grid.md5
 
 # placement, scan stitching and repair
 $(FLOW_STAMPS)/place.md5: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call flow_stamp,$(BUILD_DIR)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(call FLOW_HOOK,place),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SETUP_MARGIN))
+	$(call flow_stamp,$(BUILD_DIR)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(call FLOW_HOOK,place),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SETUP_MARGIN) $(CORRIDOR_DENSITY) $(CORRIDOR_TOP_DENSITY) $(CORRIDOR_MARGIN))
 
 $(BUILD_DIR)/3_place.odb: $(FLOW_STAMPS)/place.md5
 	$(LAYOUT_RUN) flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 || { tail -20 $(FLOW_LOGS)/place.log; exit 1; }
@@ -91,30 +96,91 @@ $(BUILD_DIR)/reports/check_floorplan.txt: $(BUILD_DIR)/3_place.odb flow/check_fl
 
 FORCE:
 
-# later stages: clock tree, global and detailed route
-HOLD_MARGIN = 0
-export HOLD_MARGIN
+# clock tree: the register files' clock pins arrive ahead of the update port registers by the lead
+CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+REGISTER_FILE_LEAD = 70
+REGISTER_FILE_LEAD_TOLERANCE = 20
+REGISTER_FILE_LEAD_FAST = 30
+HOLD_MARGIN = 10
 
-.PHONY: cts global_route route
+# routing and fill: share of each layer's capacity that global routing keeps back
+ROUTING_ADJUSTMENT = M1 0.6 M2-M7 0.25
+ROUTE_TIME_LIMIT = 3600
+ROUTE_SEED = 1
+FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS REGISTER_FILE_LEAD REGISTER_FILE_LEAD_TOLERANCE REGISTER_FILE_LEAD_FAST
+export HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_TIME_LIMIT ROUTE_SEED FILL_CELLS
+
+VIEWS_DIR = $(BUILD_DIR)/views
+
+.PHONY: cts global_route route final gds views routed
+routed: route final gds views
 cts: $(BUILD_DIR)/4_cts.odb
 global_route: $(BUILD_DIR)/5_1_global_route.odb
 route: $(BUILD_DIR)/6_final.odb
+final: $(BUILD_DIR)/reports/6_final_summary.txt $(BUILD_DIR)/6_final.png
+gds: $(BUILD_DIR)/6_final.gds
+views: $(VIEWS_DIR)/mokolo_scl.v $(VIEWS_DIR)/mokolo_scl.spef $(VIEWS_DIR)/mokolo_scl_func.sdc \
+  $(VIEWS_DIR)/mokolo_scl_shift.sdc $(VIEWS_DIR)/mokolo_scl.lef $(VIEWS_DIR)/mokolo_scl_slow.lib \
+  $(VIEWS_DIR)/mokolo_scl_fast.lib $(VIEWS_DIR)/mokolo_scl.gds
 
+# clock tree and repair
 $(FLOW_STAMPS)/cts.md5: $(BUILD_DIR)/3_place.odb FORCE
-	$(call flow_stamp,$(BUILD_DIR)/3_place.def flow/cts.tcl $(FLOW_SETUP) $(call FLOW_HOOK,cts),$(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call flow_stamp,$(BUILD_DIR)/3_place.def flow/cts.tcl flow/clock_report.tcl $(FLOW_SETUP) $(call FLOW_HOOK,cts),$(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(REGISTER_FILE_LEAD) $(REGISTER_FILE_LEAD_TOLERANCE) $(REGISTER_FILE_LEAD_FAST))
 
 $(BUILD_DIR)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
 	$(LAYOUT_RUN) flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/cts.log; exit 1; }
+	@head -6 $(BUILD_DIR)/reports/4_cts_clocks.txt
 
+# global route and repair
 $(FLOW_STAMPS)/global_route.md5: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call flow_stamp,$(BUILD_DIR)/4_cts.def flow/global_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,global_route),$(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call flow_stamp,$(BUILD_DIR)/4_cts.def flow/global_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,global_route),$(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT))
 
 $(BUILD_DIR)/5_1_global_route.odb: $(FLOW_STAMPS)/global_route.md5
-	@mkdir -p $(BUILD_DIR)/reports
 	$(LAYOUT_RUN) flow/global_route.tcl > $(FLOW_LOGS)/global_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/global_route.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/5_1_global_route_summary.txt
 
+# detailed route and fill
 $(FLOW_STAMPS)/route.md5: $(BUILD_DIR)/5_1_global_route.odb FORCE
-	$(call flow_stamp,$(BUILD_DIR)/5_1_global_route.def flow/detailed_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,detailed_route),)
+	$(call flow_stamp,$(BUILD_DIR)/5_1_global_route.def flow/detailed_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,detailed_route),$(ROUTE_TIME_LIMIT) $(ROUTE_SEED) $(FILL_CELLS))
 
 $(BUILD_DIR)/6_final.odb: $(FLOW_STAMPS)/route.md5
 	$(LAYOUT_RUN) flow/detailed_route.tcl > $(FLOW_LOGS)/detailed_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/detailed_route.log; exit 1; }
+
+# timing on extracted parasitics, clock arrivals and router checks of the final database
+$(BUILD_DIR)/reports/6_final_summary.txt: $(BUILD_DIR)/6_final.odb flow/report.tcl flow/clock_report.tcl
+	REPORT_STAGE=6_final $(LAYOUT_RUN) flow/report.tcl > $(FLOW_LOGS)/report_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/report_final.log; exit 1; }
+	@cat $@
+
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(abspath $@) $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1
+
+# the kit's cells streamed into the routed DEF; the register files have no layout and stay empty
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+	$(GDS_RUN) flow/gds.py --def $(BUILD_DIR)/6_final.def --platform $(PLATFORM_DIR) --allow-empty 'fakeregfile_.*' \
+	  --output $@ > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@tail -1 $(FLOW_LOGS)/gds.log
+
+# hand-off views: netlist, parasitics, abstract, constraints by mode, a timing model per corner and the layout
+$(VIEWS_DIR)/mokolo_scl.v $(VIEWS_DIR)/mokolo_scl.spef $(VIEWS_DIR)/mokolo_scl.lef &: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=layout $(LAYOUT_RUN) flow/views.tcl > $(FLOW_LOGS)/views.log 2>&1 || { tail -20 $(FLOW_LOGS)/views.log; exit 1; }
+
+$(VIEWS_DIR)/mokolo_scl_%.sdc: $(BUILD_DIR)/6_final.odb constraints/mokolo_scl.sdc flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=sdc SDC_MODE=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+# the timing model is written without the ports' driving cell, which the top adds itself
+$(VIEWS_DIR)/model.sdc: constraints/mokolo_scl.sdc
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/mokolo_scl_%.lib: $(VIEWS_DIR)/mokolo_scl.spef $(VIEWS_DIR)/model.sdc flow/views.tcl
+	VIEW=model SDC_MODE=func LAYOUT_CORNERS=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/mokolo_scl.gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@

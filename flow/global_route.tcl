@@ -4,22 +4,66 @@ set ::clock_tree_built 1
 read_sdc constraints/mokolo_scl.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 source flow/dont_use.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 stage_hook global_route
 
-# M1 holds the cell pins, so it keeps most of its room for them
-set_global_routing_layer_adjustment M1 0.6
-set_global_routing_layer_adjustment M2-M7 0.25
+# a via from M5 onto a register file pin comes too close to the macro's own M4 supply stripes, so M5 is kept
+# off the pin column of every register file and the pins are reached on M4 from the channel
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set pin [[$inst findITerm rclk] getBBox]
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] x1 y1 x2 y2
+  if {[$pin xMin] == [$box xMin]} {
+    create_obstruction -region [list $x1 $y1 [expr {$x1 + 0.1}] $y2] -layer M5
+  } else {
+    create_obstruction -region [list [expr {$x2 - 0.1}] $y1 $x2 $y2] -layer M5
+  }
+}
+
+# capacity kept back for detailed routing
+foreach {layers share} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layers $share
+}
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt
 
-# repair on routed estimates
+# repair on routed estimates; the second round mends what rerouting the first one's changes undid
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+}
+check_placement
+check_antennas -report_file $build/reports/5_1_antenna.rpt
+
+# slack and overflow as routed
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental
+set edges 0
+set tracks 0
+set congestion [open $build/reports/5_1_congestion.rpt]
+foreach line [split [read $congestion] \n] {
+  if {[regexp {congestion:(\d+)} $line -> over]} {
+    incr edges
+    incr tracks $over
+  }
+}
+close $congestion
+set summary [open $build/reports/5_1_global_route_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%-5s setup_wns %9.1f setup_tns %12.1f hold_wns %9.1f hold_tns %12.1f" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+puts $summary "overflow over the adjusted capacity: $edges gcell edges, $tracks tracks"
+close $summary
 
 write_db $build/5_1_global_route.odb
 write_def $build/5_1_global_route.def

@@ -6,12 +6,37 @@ source flow/dont_use.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 stage_hook place
 
+# the update ports' wires to the southern banks pass round the keep-out and between it and the bank row, so
+# its flanks and that corridor take few cells in global placement, and the strip above it, where the ports
+# stand, takes fewer than elsewhere. The blockages go before legalization, whose check would fail on the taps
+# under them.
+source $build/floorplan_places.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set bank_top 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [$box yMax] < [[$block getDieArea] yMax] / 2} {
+    set bank_top [expr {max($bank_top, [$box yMax] / double($dbu))}]
+  }
+}
+set margin $::env(CORRIDOR_MARGIN)
+set corridor [list \
+  [create_blockage -region [list [expr {$keepout_x1 - $margin}] $bank_top [expr {$keepout_x2 + $margin}] \
+    $keepout_y2] -max_density $::env(CORRIDOR_DENSITY)] \
+  [create_blockage -region [list [expr {$keepout_x1 - $margin}] $keepout_y2 [expr {$keepout_x2 + $margin}] \
+    [expr {$keepout_y2 + $margin}]] -max_density $::env(CORRIDOR_TOP_DENSITY)]]
+
 # first placement, by wire length alone, for the scan order
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 source flow/scan_stitch.tcl
 
 # timed placement
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+foreach blockage $corridor {
+  odb::dbBlockage_destroy $blockage
+}
 write_db $build/3_1_global.odb
 write_def $build/3_1_global.def
 

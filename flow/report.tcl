@@ -1,11 +1,22 @@
 source flow/setup.tcl
+source flow/clock_report.tcl
 set stage $::env(REPORT_STAGE)
 read_db $build/$stage.odb
-read_sdc constraints/mokolo_scl.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports
+
+# the placed design is timed with ideal clocks on estimates, the final one with its tree on extracted wires
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc constraints/mokolo_scl.sdc
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  read_sdc constraints/mokolo_scl.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # summary by corner
 set summary [open $reports/${stage}_summary.txt w]
@@ -56,3 +67,16 @@ close $by_unit
 # area and cells
 tee -file $reports/${stage}_area.txt -quiet {report_design_area}
 tee -file $reports/${stage}_cells.txt -quiet {report_cell_usage}
+
+# clock arrivals, router checks and antennas of the final design
+if {$stage eq "6_final"} {
+  report_clock_arrivals $reports/${stage}_clocks.txt
+  drt::check_drc -output_file $reports/${stage}_drc.rpt
+  set drc [open $reports/${stage}_drc.rpt]
+  set markers [regexp -all {violation type} [read $drc]]
+  close $drc
+  set antennas [check_antennas -report_file $reports/${stage}_antenna.rpt]
+  set summary [open $reports/${stage}_summary.txt a]
+  puts $summary "router markers $markers, antenna violations $antennas"
+  close $summary
+}

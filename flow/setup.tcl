@@ -2,9 +2,11 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set_thread_count $::env(LAYOUT_THREADS)
 
-# the layout leaves scan_en free, so that hold repair sees the shift paths
-set ::env(SDC_MODE) func
-set ::env(SDC_SCAN_EN_FREE) 1
+# the layout leaves scan_en free, so that hold repair sees the shift paths; the views set their own mode
+if {![info exists ::env(SDC_MODE)]} {
+  set ::env(SDC_MODE) func
+  set ::env(SDC_SCAN_EN_FREE) 1
+}
 
 # views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -14,9 +16,14 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-# corners: the register files have one typical view, read at both
-define_corners slow fast
-foreach corner {slow fast} tag {SS FF} {
+# corners: the register files have one typical view, read at both; a timing model takes one corner alone
+set corners {slow fast}
+if {[info exists ::env(LAYOUT_CORNERS)]} {
+  set corners $::env(LAYOUT_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get {slow SS fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
