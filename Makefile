@@ -22,9 +22,10 @@ model:
 model-tests:
 	python3 -m pytest -q model
 
-# continuous integration at full size: function, model tests, flow through placement, early sign-off
-# and the floorplan check; each step is counted, and the first failure does not hide the others
-CI_STEPS = ci-function ci-model ci-flow ci-early
+# continuous integration at full size: function, model tests, flow through placement with the floorplan
+# check, early sign-off, and the own checks that apply to a placed design; each step is counted, and the
+# first failure does not hide the others
+CI_STEPS = ci-function ci-model ci-flow ci-early ci-checks
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -47,3 +48,6 @@ ci-flow:
 
 ci-early:
 	signoff run $(CONFIG) --early $(BUILD)/$(TOP)/3_place.def --out $(BUILD)/signoff/ci-early -j 8
+
+ci-checks:
+	$(MAKE) -f checks/checks.mk xcheck scan-shift slvt utilization equivalence
