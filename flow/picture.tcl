@@ -7,6 +7,10 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells and macros without the grid, at a scale where single cells still show
-save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# cells and macros without the grid, by default at a scale where single cells still show
+set resolution 0.12
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
