@@ -1,0 +1,23 @@
+Runs
+====
+
+One row a run that decided something, newest last. Slacks are at the slow corner for setup and at the fast
+corner for hold, with OCV and uncertainty, on estimated parasitics unless the row says otherwise. Records of
+the runs are in the files named.
+
+=== ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
+run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow     DRC    area (um2)  record
+=== ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
+1   placement            4            +6.3       0         -8.9        not routed   n/a    18,000      ``001-trial-synthesis.rst``
+2   bench workload       2            n/a        n/a       n/a         n/a          n/a    n/a         ``002-throughput-credits.rst``
+3   mutants              2            n/a        n/a       n/a         n/a          n/a    n/a         ``003-first-mutants.rst``
+4   global route         4            -45.7      -8,765    +2.3        5,010 edges  n/a    18,000      ``004-clock-tree-and-routing.rst``
+5   global route         4            -3.6       small     +4.7        not counted  n/a    18,000      ``004-clock-tree-and-routing.rst``
+6   global route         2            stopped    n/a       n/a         7% of die    n/a    16,220      ``004-clock-tree-and-routing.rst``
+7   global route         2            +10.9      0         +10.1       1,360 edges  n/a    16,220      ``004-clock-tree-and-routing.rst``
+8   detailed route       2            n/a        n/a       n/a         0            0      16,220      ``004-clock-tree-and-routing.rst``
+9   placement (CI)       2            +6.2       0         -7.7        not routed   n/a    16,220      this table
+=== ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
+
+Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
+nets. Run 9 is the flow through placement in a fresh checkout of commit 063d5b3.
