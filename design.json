@@ -42,17 +42,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=wide",
+      "+test=powerup",
+      "+test=extreme",
       "+test=ratios +seed=3",
       "+test=backtoback +seed=4",
       "+test=axi_stall +seed=5",
-      "+test=ring +seed=6",
+      "+test=forwarding +seed=6",
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=powerup",
-      "+test=extreme"
+      "+test=workload",
+      "+test=wide"
     ]
   },
   "spec": "doc/spec.rst",

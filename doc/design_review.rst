@@ -24,7 +24,7 @@ held for the plan. The last column names the test or run that covers each case.
      - serious
      - Setup switched on the next picture's tuser beat while the previous picture was in the pipeline, and live coefficient tables left no safe window for a ratio change.
      - Pending and working copies, an arm bit, and a start that waits for tuser, arming and the drain of the previous picture. Coefficient writes while running are refused.
-     - bench runs ``backtoback`` and ``ring`` (coefficient write in mid-picture)
+     - bench runs ``backtoback`` and ``wide`` (coefficient writes in mid-picture)
    * - R3
      - serious
      - Bank input registers sampled the read address on the same edge as the bank, so every read returned the word addressed a cycle earlier.
@@ -49,7 +49,7 @@ held for the plan. The last column names the test or run that covers each case.
      - moderate
      - A memory test write to a bank between an update's read and write-back gave a word that matched neither order.
      - Bank test accesses enter at the issue stage as one-cycle bubbles through the owning port. Context SRAM accesses are taken only while idle.
-     - bench run ``ring``; Murphi model of the update pipeline
+     - bench runs ``forwarding`` and ``wide``; Murphi model of the update pipeline
    * - R8
      - moderate
      - Three lanes take 1,088 cycles a superblock, and the last superblock of a row takes 896.
@@ -89,7 +89,7 @@ held for the plan. The last column names the test or run that covers each case.
      - moderate
      - The ring had no frame kind for the error responses that refusals rely on.
      - Kind 3 is the error response, with the request's address and 1 (write) or 2 (read) as data. Accepted writes get no response.
-     - bench runs ``ring`` and ``backtoback``
+     - bench runs ``backtoback`` and ``wide``
    * - C5
      - moderate
      - A horizontal result of -2048 with four vertical taps of -128 made a sum of 2^20, which wrapped and turned white into black.

@@ -140,35 +140,6 @@ package mokolo_scl_bench_pkg;
     endfunction
   endclass
 
-  // one burst seen by the write slave
-  class axi_burst;
-    int number;
-    longint addr;
-    int len;
-    int id;
-    int beats;
-    int bytes;
-    longint first_byte;
-    longint last_byte;
-    int buffer;
-    longint row;
-    longint ready_cycle;
-
-    function new(int number, longint addr, int len, int id);
-      this.number = number;
-      this.addr = addr;
-      this.len = len;
-      this.id = id;
-      beats = 0;
-      bytes = 0;
-      first_byte = -1;
-      last_byte = -1;
-      buffer = -1;
-      row = -1;
-      ready_cycle = 0;
-    endfunction
-  endclass
-
   typedef enum int {NOISE, RAMP, FLAT} pattern_e;
 
   class rng;
@@ -205,9 +176,11 @@ package mokolo_scl_bench_pkg;
     pattern_e pattern;
     int seed;
     int flat;
+    bit broken;
 
     function new(int number);
       this.number = number;
+      broken = 0;
       pattern = NOISE;
       seed = number;
       flat = 0;
@@ -241,6 +214,22 @@ package mokolo_scl_bench_pkg;
 
     function int plane_stride(int plane);
       return plane == 0 ? stride_y : stride_c;
+    endfunction
+
+    function int plane_h_init(int plane);
+      return plane == 0 ? h_init_y : h_init_c;
+    endfunction
+
+    function int plane_v_init(int plane);
+      return plane == 0 ? v_init_y : v_init_c;
+    endfunction
+
+    // the superblock column whose segment holds output column k: its window ends there, or beyond the last
+    function int segment(int plane, int k);
+      int block = plane == 0 ? 64 : 32;
+      longint x = (longint'(plane_h_init(plane)) + longint'(k) * h_step) >> 16;
+      int column = int'((x + 4) / block);
+      return column < sb_cols() - 1 ? column : sb_cols() - 1;
     endfunction
 
     function int sb_cols();
@@ -301,6 +290,15 @@ package mokolo_scl_bench_pkg;
       base_cb = (base_cb + 'hFF) & ~longint'('hFF);
       base_cr = base_cb + longint'(stride_c) * (dst_h / 2) + 'h430;
       base_cr = (base_cr + 15) & ~longint'(15);
+    endfunction
+
+    // strides far beyond a row, so that row times stride reaches the high product bits
+    function void place_far(longint base, int luma_stride, int chroma_stride);
+      stride_y = luma_stride;
+      stride_c = chroma_stride;
+      base_y = base;
+      base_cb = base_y + longint'(stride_y) * dst_h + 'h1_0000;
+      base_cr = base_cb + longint'(stride_c) * (dst_h / 2) + 'h2_0040;
     endfunction
 
     function int setup_value(int index);
@@ -405,10 +403,16 @@ package mokolo_scl_bench_pkg;
     longint stride;
     int width;
     int rows;
+    bit loose;
     byte unsigned data[];
     byte unsigned count[];
     shortint expected[];
     longint bytes_written;
+    int shapes[longint];
+    int relaxed[int];
+    int bursts_expected;
+    int unanswered;
+    realtime last_address_at;
 
     function new(int picture_number, int plane, longint base, longint stride, int width, int rows);
       this.picture_number = picture_number;
@@ -417,6 +421,7 @@ package mokolo_scl_bench_pkg;
       this.stride = stride;
       this.width = width;
       this.rows = rows;
+      loose = 0;
       data = new[2 * width * rows];
       count = new[2 * width * rows];
       expected = new[width * rows];
@@ -426,12 +431,96 @@ package mokolo_scl_bench_pkg;
       end
       foreach (expected[i]) expected[i] = 0;
       bytes_written = 0;
+      bursts_expected = 0;
+      unanswered = 0;
+      last_address_at = 0;
     endfunction
 
     function bit holds(longint address);
       return address >= base && address < base + stride * rows;
     endfunction
+
+    // bursts are kept by address and length, since two segments can start in one beat
+    function void expect_burst(longint address, int len);
+      longint key = address * 16 + len;
+      if (shapes.exists(key)) shapes[key]++;
+      else shapes[key] = 1;
+      bursts_expected++;
+    endfunction
+
+    function bit take_burst(longint address, int len);
+      longint key = address * 16 + len;
+      if (!shapes.exists(key) || shapes[key] == 0) return 0;
+      shapes[key]--;
+      return 1;
+    endfunction
+
+    function int bursts_missing();
+      int missing = 0;
+      foreach (shapes[key]) missing += shapes[key];
+      return missing;
+    endfunction
   endclass
+
+  // one burst seen by the write slave
+  class axi_burst;
+    int number;
+    longint addr;
+    int len;
+    int id;
+    int beats;
+    int bytes;
+    longint first_byte;
+    longint last_byte;
+    plane_buffer target;
+    longint row;
+    longint ready_cycle;
+
+    function new(int number, longint addr, int len, int id);
+      this.number = number;
+      this.addr = addr;
+      this.len = len;
+      this.id = id;
+      beats = 0;
+      bytes = 0;
+      first_byte = -1;
+      last_byte = -1;
+      target = null;
+      row = -1;
+      ready_cycle = 0;
+    endfunction
+  endclass
+
+  // the bursts of a plane: each row segment's bytes, split after a 4 KiB page's last beat and after 16 beats
+  function automatic void expect_bursts(picture pic, plane_buffer buffer);
+    for (int j = 0; j < buffer.rows; j++) begin
+      longint row_base = buffer.base + longint'(j) * buffer.stride;
+      int first = 0;
+      while (first < buffer.width) begin
+        int last = first;
+        int segment = pic.segment(buffer.plane, first);
+        longint beat;
+        longint final_beat;
+        longint start;
+        int beats = 0;
+        while (last + 1 < buffer.width && pic.segment(buffer.plane, last + 1) == segment) last++;
+        beat = (row_base + 2 * first) & ~longint'(15);
+        final_beat = (row_base + 2 * last + 1) & ~longint'(15);
+        start = beat;
+        forever begin
+          beats++;
+          if (beat == final_beat || (beat & 'hFFF) == 'hFF0 || beats == 16) begin
+            buffer.expect_burst(start, beats - 1);
+            if (beat == final_beat) break;
+            start = beat + 16;
+            beats = 0;
+          end
+          beat += 16;
+        end
+        first = last + 1;
+      end
+    end
+  endfunction
 
   function automatic int clamp(int value, int low, int high);
     return value < low ? low : value > high ? high : value;
@@ -534,6 +623,73 @@ package mokolo_scl_bench_pkg;
         end
         buffer.expected[j * dw + k] = shortint'(value);
       end
+    end
+  endfunction
+
+  // one horizontal result of input row r, column k of a plane
+  function automatic int h_result(picture pic, coef_set coefs, int plane, int r, int k);
+    int cls = plane == 0 ? 0 : 1;
+    int width = pic.plane_src_w(plane);
+    longint position = longint'(pic.plane_h_init(plane)) + longint'(k) * pic.h_step;
+    int centre = int'(position >> 16);
+    int phase = int'((position >> 11) & 31);
+    int sum = 0;
+    for (int t = 0; t < 8; t++) sum += coefs.h(cls, phase, t) * pic.sample(plane, clamp(centre - 3 + t, 0, width - 1), r);
+    return clamp((sum + 128) >>> 8, -2047, 2047);
+  endfunction
+
+  // the distinct clamped rows of output row j, in order, with their folded weights
+  function automatic int tap_set(picture pic, coef_set coefs, int plane, int j, output int tap_row[4],
+                                 output int weight[4]);
+    int cls = plane == 0 ? 0 : 1;
+    longint position = longint'(pic.plane_v_init(plane)) + longint'(j) * pic.v_step;
+    int centre = int'(position >> 16);
+    int q = int'((position >> 11) & 31);
+    int rows = 0;
+    for (int t = 0; t < 4; t++) begin
+      int r = clamp(centre - 1 + t, 0, pic.plane_src_h(plane) - 1);
+      if (rows == 0 || tap_row[rows - 1] != r) begin
+        tap_row[rows] = r;
+        weight[rows] = 0;
+        rows++;
+      end
+      weight[rows - 1] += coefs.v(cls, q, t);
+    end
+    return rows;
+  endfunction
+
+  // bank and address of word m of a row slot
+  function automatic void word_place(int plane, int slot, int m, output int bank, output int address);
+    if (plane == 0) begin
+      bank = (m + 11 * slot) % 22;
+      address = 64 * slot + m / 22;
+    end else begin
+      bank = 11 + 11 * plane + (m + 5 * slot) % 11;
+      address = 64 * slot + m / 11;
+    end
+  endfunction
+
+  // A word after a picture holds, in each sum the picture wrote, the last row of its slot summed over every tap
+  // but the last: the last tap's finish writes nothing.
+  function automatic void bank_word(picture pic, coef_set coefs, int plane, int slot, int m, output longint value,
+                                    output bit [2:0] written);
+    int tap_row[4];
+    int weight[4];
+    int rows;
+    int j = pic.plane_dst_h(plane) - 1;
+    value = 0;
+    written = 0;
+    if (j % 2 != slot) j--;
+    if (j < 0) return;
+    rows = tap_set(pic, coefs, plane, j, tap_row, weight);
+    if (rows < 2) return;
+    for (int i = 0; i < 3; i++) begin
+      int k = 3 * m + i;
+      int sum = 0;
+      if (k >= pic.plane_dst_w(plane)) continue;
+      for (int t = 0; t < rows - 1; t++) sum += weight[t] * h_result(pic, coefs, plane, tap_row[t], k);
+      value[21 * i +: 21] = 21'(sum);
+      written[i] = 1;
     end
   endfunction
 

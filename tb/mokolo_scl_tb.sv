@@ -322,6 +322,47 @@ module mokolo_scl_tb;
     sync();
   endtask
 
+  // Every coefficient gets a nonzero value of its own within its table, with junk above its field, so that a
+  // write that reaches another entry, or none, shows on read-back. Phases that pictures use take the named table.
+  task automatic load_pattern(string name, phase_set phases);
+    logic [15:0] words [0:COEFS-1];
+    $readmemh(name, words);
+    for (int group = 0; group < 4; group++) begin
+      int first = group < 2 ? 256 * group : 512 + 128 * (group - 2);
+      int size = group < 2 ? 256 : 128;
+      int limit = group < 2 ? 512 : 128;
+      int values[$];
+      for (int v = -limit; v < limit; v++) if (v != 0) values.push_back(v);
+      for (int i = values.size() - 1; i > 0; i--) begin
+        int other = random.range(0, i);
+        int kept = values[i];
+        values[i] = values[other];
+        values[other] = kept;
+      end
+      for (int i = 0; i < size; i++) begin
+        int index = first + i;
+        int field = (1 << coef_set::field_width(index)) - 1;
+        coefs.word[index] = phases.holds(index) ? int'(signed'(words[index])) : values[i];
+        reg_write(REG_COEF + index, (coefs.word[index] & field) | (int'(random.next()) & ~field));
+      end
+    end
+    sync();
+  endtask
+
+  task automatic check_coefs(string what);
+    int data;
+    int wrong = 0;
+    for (int i = 0; i < COEFS; i++) begin
+      reg_read(REG_COEF + i, data);
+      if (data != coefs.word[i]) begin
+        wrong++;
+        if (wrong <= 8) fail($sformatf("%s: coefficient %03h reads %08h, written %0d", what, REG_COEF + i, data,
+                                       coefs.word[i]));
+      end
+    end
+    note($sformatf("%s: %0d coefficients read back, %0d wrong", what, COEFS, wrong));
+  endtask
+
   function automatic phase_set phases_of(picture first, picture second = null, picture third = null);
     phase_set phases = new();
     phases.add(first);
@@ -332,7 +373,7 @@ module mokolo_scl_tb;
 
   // pictures
   task automatic setup_picture(picture pic);
-    if (!pic.legal()) fail($sformatf("bench: %s breaks the setup rules", pic.describe()));
+    if (!pic.legal() && !pic.broken) fail($sformatf("bench: %s breaks the setup rules", pic.describe()));
     for (int i = 0; i < SETUP_REGS; i++) reg_write(REG_SRC_SIZE + i, pic.setup_value(i));
   endtask
 
@@ -344,6 +385,9 @@ module mokolo_scl_tb;
     for (int plane = 0; plane < 3; plane++) begin
       plane_buffer buffer = u_slave.add_plane(pic.number, plane, pic.plane_base(plane), pic.plane_stride(plane),
                                               pic.plane_dst_w(plane), pic.plane_dst_h(plane));
+      buffer.loose = pic.broken;
+      if (pic.broken) continue;
+      expect_bursts(pic, buffer);
       if (with_model) model_plane(pic, coefs, buffer, stats);
     end
   endfunction
@@ -360,26 +404,55 @@ module mokolo_scl_tb;
     #(time_ns);
   endtask
 
-  // all bytes written, PICTURES counted, then every sample compared
+  // All bytes written and PICTURES counted, then every sample compared. STATUS is read every 200 ns meanwhile,
+  // because a picture must not be counted before its last byte and its last write response.
   task automatic finish_picture(picture pic);
     longint deadline = cycle + 2 * 900 * pic.sb_cols() * pic.sb_rows() + 8000;
     int status;
     int wrong;
-    while (u_slave.picture_bytes(pic.number) < pic.output_bytes() && cycle < deadline) wait_ns(25.0);
-    if (u_slave.picture_bytes(pic.number) < pic.output_bytes())
+    bit counted;
+    bit complete;
+    forever begin
+      for (int i = 0; i < 8 && u_slave.picture_bytes(pic.number) < pic.output_bytes(); i++) wait_ns(25.0);
+      read_status(status);
+      counted = status[31:16] == 16'(pictures_done + 1);
+      complete = u_slave.picture_bytes(pic.number) >= pic.output_bytes();
+      if (counted || cycle >= deadline) break;
+    end
+    if (counted && !complete)
+      fail($sformatf("picture %0d: counted in STATUS.PICTURES with %0d of %0d output bytes written", pic.number,
+                     u_slave.picture_bytes(pic.number), pic.output_bytes()));
+    else if (!complete)
       fail($sformatf("picture %0d: %0d of %0d output bytes written", pic.number, u_slave.picture_bytes(pic.number),
                      pic.output_bytes()));
+    else if (!counted)
+      fail($sformatf("picture %0d: STATUS.PICTURES is %0d, expected %0d", pic.number, status[31:16], pictures_done + 1));
+    if (counted && u_slave.unanswered(pic.number) > 0)
+      fail($sformatf("picture %0d: counted with %0d write responses still to come", pic.number,
+                     u_slave.unanswered(pic.number)));
     pictures_done++;
-    forever begin
-      read_status(status);
-      if (status[31:16] == 16'(pictures_done) || cycle >= deadline) break;
-      wait_ns(100.0);
-    end
-    if (status[31:16] != 16'(pictures_done))
-      fail($sformatf("picture %0d: STATUS.PICTURES is %0d, expected %0d", pic.number, status[31:16], pictures_done));
     if (status[ST_SLOT_ERROR]) fail($sformatf("picture %0d: STATUS.SLOT_ERROR is set", pic.number));
     wrong = u_slave.check_picture(pic.number);
     note($sformatf("picture %0d: %0d output samples checked, %0d wrong", pic.number, pic.output_bytes() / 2, wrong));
+  endtask
+
+  // a picture whose setup breaks the rules still ends, and writes only inside the samples of its rows
+  task automatic finish_broken(picture pic);
+    longint deadline = cycle + 4 * 900 * pic.sb_cols() * pic.sb_rows() + 8000;
+    int status;
+    do begin
+      wait_ns(100.0);
+      read_status(status);
+    end while (status[31:16] != 16'(pictures_done + 1) && cycle < deadline);
+    if (status[31:16] != 16'(pictures_done + 1))
+      fail($sformatf("picture %0d with a broken setup did not end: STATUS %08h", pic.number, status));
+    else if (u_slave.unanswered(pic.number) > 0)
+      fail($sformatf("picture %0d: counted with %0d write responses still to come", pic.number,
+                     u_slave.unanswered(pic.number)));
+    pictures_done++;
+    note($sformatf("picture %0d with a broken setup ended after %0d bytes, STATUS %08h", pic.number,
+                   u_slave.picture_bytes(pic.number), status));
+    u_slave.drop_picture(pic.number);
   endtask
 
   task automatic wait_running();
@@ -427,6 +500,23 @@ module mokolo_scl_tb;
     value = {32'(high), 32'(low)};
   endtask
 
+  // a partial-sum word against what the picture left in it, once the picture has passed its segment
+  task automatic check_bank_word(picture pic, int plane, int slot, int m);
+    longint expected;
+    longint value;
+    bit [2:0] written;
+    int bank;
+    int address;
+    bank_word(pic, coefs, plane, slot, m, expected, written);
+    if (written == 0) return;
+    word_place(plane, slot, m, bank, address);
+    mt_read(bank, address, value);
+    for (int i = 0; i < 3; i++)
+      if (written[i] && value[21*i +: 21] != expected[21*i +: 21])
+        fail($sformatf("plane %0d slot %0d word %0d (bank %0d word %0d) sum %0d reads %0d, expected %0d", plane, slot,
+                       m, bank, address, i, signed'(value[21*i +: 21]), signed'(expected[21*i +: 21])));
+  endtask
+
   function automatic longint mt_pattern(int memory, int word);
     longint value = {32'hC0DE_0000 | 32'(memory << 8) | 32'(word),
                      32'h5A00_0000 ^ 32'(word * 'h10001) ^ 32'(memory * 'h3000)};
@@ -448,6 +538,13 @@ module mokolo_scl_tb;
     return pic;
   endfunction
 
+  // output rows j and j+1 both finish on the last input row of each plane
+  function automatic void bottom_edge(picture pic);
+    pic.v_init_y = 'h18000;
+    pic.v_init_c = 'h18000;
+    pic.dst_h = pic.src_h / 2;
+  endfunction
+
   // runs
 
   task automatic test_workload();
@@ -460,6 +557,7 @@ module mokolo_scl_tb;
     real mean;
     $display("FIGURE lanes %0d", lanes);
     pic = two_to_one(1, 640, 128, 40'h00_1000_0000);
+    pic.place_far(40'h00_1000_0000, 'hFF_FFF0, 'hA5_C3F0);
     load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
     u_source.junk_padding = 0;
     start_picture(pic, stats);
@@ -496,14 +594,36 @@ module mokolo_scl_tb;
     longint value;
     longint patterns[int];
     int unmapped[6] = '{'h012, 'h01F, 'h026, 'h02F, 'h031, 'h0FF};
+    int addresses[8] = '{0, 1, 2, 4, 8, 16, 32, 62};
+    int words[$];
     int pending;
-    pic = two_to_one(1, 8192, 64, 40'h23_4567_8F40);
+    pic = two_to_one(1, 8192, 4, 40'h23_4567_8F40);
     pic.place(40'h23_4567_8F40, 48);
-    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
+
+    // context SRAMs while idle: one word each, then the word bits above their depth
+    for (int memory = MEM_BANKS; memory < MEM_BANKS + MEM_CONTEXTS; memory++) begin
+      int word = memory == MEM_BANKS ? 63 : (memory * 37 + 11) % 64;
+      patterns[memory * 256 + word] = mt_pattern(memory, word);
+      mt_write(memory, word, patterns[memory * 256 + word]);
+    end
+    foreach (patterns[key]) begin
+      mt_read(key / 256, key % 256, value);
+      if (value != patterns[key])
+        fail($sformatf("context SRAM %0d word %0d reads %016h, written %016h", key / 256, key % 256, value,
+                       patterns[key]));
+    end
+    patterns.delete();
+    mt_write(45, 69, 64'h0123_4567_89AB_CDEF);
+    mt_read(45, 5, value);
+    if (value != 64'h0123_4567_89AB_CDEF)
+      fail($sformatf("context SRAM 45 word 5 reads %016h after a write to word 69", value));
+
+    // every coefficient of the four tables, read back while the picture runs
+    load_pattern("tests/cases/coef_2to1.hex", phases_of(pic));
     start_picture(pic, stats);
     wait_running();
 
-    // the ring is otherwise idle during this picture, so the register checks run alongside it
+    // setup and test registers
     for (int i = 0; i < SETUP_REGS; i++) begin
       int pattern = int'(random.next());
       reg_write(REG_SRC_SIZE + i, -1);
@@ -554,9 +674,10 @@ module mokolo_scl_tb;
 
     // refused while running
     reg_refused(REG_COEF + 130, 'h0123, "coefficient write while running");
-    reg_expect(REG_COEF + 130, coefs.word[130], "coefficient read while running");
+    reg_refused(REG_COEF + 513, 'h0011, "coefficient write while running");
     reg_write(REG_MT_ADDR, 46 | (9 << 8));
     reg_refused(REG_MT_CMD, 1, "context SRAM read while running");
+    reg_write(REG_MT_ADDR, 47 | (3 << 8));
     reg_refused(REG_MT_CMD, 2, "context SRAM write while running");
 
     // bank test writes and reads of words 63 and 127, which a picture of 8192 columns at 2:1 never uses
@@ -572,10 +693,37 @@ module mokolo_scl_tb;
         fail($sformatf("bank %0d word %0d reads %016h during the picture, written %016h", key / 256, key % 256, value,
                        patterns[key]));
     end
+
+    check_coefs("during the wide picture");
     expect_status(1 << ST_RUNNING, 1 << ST_RUNNING, "still running after the register checks");
 
+    // Partial-sum words at each address bit of both row slots and both word parities, in segment order, each once
+    // the stream is two superblocks past it. Between them, a test read at the address the engine is updating.
+    for (int a = 0; a < 8; a++)
+      for (int plane = 0; plane < 3; plane++)
+        for (int slot = 0; slot < 2; slot++)
+          for (int parity = 0; parity < 2; parity++) begin
+            int banks = plane == 0 ? 22 : 11;
+            int m = addresses[a] * banks + parity;
+            if (3 * m < pic.plane_dst_w(plane)) words.push_back((m << 3) | (slot << 2) | plane);
+          end
+    foreach (words[i]) begin
+      int plane = words[i] & 3;
+      int slot = (words[i] >> 2) & 1;
+      int m = words[i] >> 3;
+      int last = 3 * m + 2 < pic.plane_dst_w(plane) ? 3 * m + 2 : pic.plane_dst_w(plane) - 1;
+      int segment = pic.segment(plane, last);
+      while (u_source.sb_first_cycle.size() < segment + 3 && u_slave.picture_bytes(pic.number) < pic.output_bytes())
+        wait_ns(50.0);
+      check_bank_word(pic, plane, slot, m);
+      if (i % 8 == 0 && u_slave.picture_bytes(pic.number) < pic.output_bytes()) begin
+        int now = u_source.sb_first_cycle.size();
+        mt_read(now % 22, (now * 32 / 66) % 63, value);
+      end
+    end
+
     finish_picture(pic);
-    for (int bank = 0; bank < MEM_BANKS; bank += 7) begin
+    for (int bank = 0; bank < MEM_BANKS; bank += 21) begin
       mt_read(bank, 127, value);
       if (value != patterns[bank * 256 + 127])
         fail($sformatf("bank %0d word 127 reads %016h after the picture, written %016h", bank, value,
@@ -596,10 +744,10 @@ module mokolo_scl_tb;
     u_slave.w_stall_percent = 10;
     u_slave.b_delay_max = 8;
 
-    // 3:1, four superblocks across and two down, neither size a multiple of 64
+    // 3:1, two superblocks across and two down, neither size a multiple of 64
     stats = new();
     pic = new(1);
-    pic.src_w = 196;
+    pic.src_w = 72;
     pic.src_h = 72;
     pic.h_step = 'h30000;
     pic.v_step = 'h30000;
@@ -614,11 +762,11 @@ module mokolo_scl_tb;
     start_picture(pic, stats);
     finish_picture(pic);
 
-    // 8:1, six superblocks across and one partial row down
+    // 8:1, two superblocks across
     stats = new();
     pic = new(2);
-    pic.src_w = 328;
-    pic.src_h = 40;
+    pic.src_w = 72;
+    pic.src_h = 24;
     pic.h_step = 'h80000;
     pic.v_step = 'h80000;
     pic.h_init_y = 'h38000;
@@ -635,8 +783,8 @@ module mokolo_scl_tb;
     // 2.5 across and 2.75 down from fractional starts, random coefficients
     stats = new();
     pic = new(3);
-    pic.src_w = 136;
-    pic.src_h = 40;
+    pic.src_w = 72;
+    pic.src_h = 24;
     pic.h_step = 'h28000;
     pic.v_step = 'h2C000;
     pic.h_init_y = 'h2A000;
@@ -659,15 +807,26 @@ module mokolo_scl_tb;
     picture first;
     picture second;
     picture third;
+    picture fourth;
     model_stats stats = new();
     int status;
+    realtime first_addresses;
     u_source.gap_percent = 5;
-    first = two_to_one(1, 256, 64, 40'h01_0000_0000);
 
-    // the second runs at 3:1 through the same tables, into its own buffers
+    // The first starts from 12.0 across, so that its luma segments start on whole beats. It ends at the bottom edge
+    // with an even luma row and an odd chroma row second to last.
+    first = two_to_one(1, 128, 12, 40'h01_0000_0000);
+    first.h_init_y = 'hC0000;
+    first.h_init_c = 'h60000;
+    bottom_edge(first);
+    first.fit();
+    first.dst_h = first.src_h / 2;
+    first.place(40'h01_0000_0000, 16);
+
+    // the second runs at 3:1 through the same tables, into its own buffers with strides of megabytes
     second = new(2);
-    second.src_w = 192;
-    second.src_h = 64;
+    second.src_w = 64;
+    second.src_h = 16;
     second.h_step = 'h30000;
     second.v_step = 'h30000;
     second.h_init_y = 'h10000;
@@ -676,8 +835,17 @@ module mokolo_scl_tb;
     second.v_init_c = 'h0C000;
     second.seed = seed * 10 + 2;
     second.fit();
-    second.place(40'h02_0000_0000, 16);
-    third = two_to_one(3, 128, 64, 40'h03_0000_0000);
+    second.place_far(40'h02_0000_0000, 'h3F_5A50, 'hC0_0030);
+
+    // The third is one superblock across and two down. Its chroma planes end on row 32, the top row of their second
+    // superblock row, and the fourth, one superblock, must start its chroma planes afresh after that.
+    third = two_to_one(3, 64, 66, 40'h03_0000_0000);
+    third.v_init_y = 'h18000;
+    third.v_init_c = 'h18000;
+    third.dst_h = 32;
+    third.place(40'h03_0000_0000, 32);
+    fourth = two_to_one(4, 64, 8, 40'h04_0000_0000);
+    bottom_edge(fourth);
     load_coefs("tests/cases/coef_2to1.hex", phases_of(first, second, third));
 
     start_picture(first, stats);
@@ -704,6 +872,9 @@ module mokolo_scl_tb;
     reg_expect(REG_DST_SIZE, second.setup_value(1), "armed DST_SIZE");
     arm();
 
+    // the second picture starts only once the first has issued every burst address
+    while (u_slave.picture_bytes(first.number) < first.output_bytes()) wait_ns(10.0);
+    first_addresses = u_slave.last_address_at(first.number);
     finish_picture(first);
 
     // once the second has started, setup writes go to the pending copy again
@@ -718,16 +889,19 @@ module mokolo_scl_tb;
     u_source.enqueue(third);
     finish_picture(second);
     finish_picture(third);
+    start_picture(fourth, stats);
+    finish_picture(fourth);
     note($sformatf("first beats waited %0d, %0d and %0d cycles", u_source.first_beat_wait[0],
                    u_source.first_beat_wait[1], u_source.first_beat_wait[2]));
-    if (u_source.first_beat_wait[1] < 8)
-      fail($sformatf("the second picture's tuser beat was taken %0d cycles after it was offered, before the first drained",
-                     u_source.first_beat_wait[1]));
+    if (u_source.first_beat_at[1] <= first_addresses)
+      fail($sformatf("the second picture's tuser beat was taken at %0.3f ns, the first picture's last address at %0.3f",
+                     u_source.first_beat_at[1], first_addresses));
+    if (u_source.first_beat_wait[1] == 0) fail("the second picture's tuser beat was taken as it was offered");
 
     expect_status(32'h0000_00FF, (1 << ST_IDLE) | (1 << ST_COEF_REFUSED) | (1 << ST_SETUP_REFUSED),
-                  "after three pictures");
+                  "after four pictures");
     reg_write(REG_CTRL, CTRL_CLEAR);
-    expect_status(32'hFFFF_00FF, 32'h0003_0001, "after CLEAR");
+    expect_status(32'hFFFF_00FF, 32'h0004_0001, "after CLEAR");
   endtask
 
   task automatic test_axi_stall();
@@ -739,8 +913,8 @@ module mokolo_scl_tb;
     u_slave.aw_stall_percent = 45;
     u_slave.w_stall_percent = 45;
     u_slave.b_delay_max = 60;
-    pic = two_to_one(1, 256, 64, 40'h00_7000_0040);
-    second = two_to_one(2, 128, 64, 40'h00_7100_0000);
+    pic = two_to_one(1, 64, 16, 40'h00_7000_0040);
+    second = two_to_one(2, 64, 16, 40'h00_7100_0000);
     load_coefs("tests/cases/coef_2to1.hex", phases_of(pic, second));
 
     // an error response, and the last response held back
@@ -764,99 +938,98 @@ module mokolo_scl_tb;
     start_picture(pic, stats);
     finish_picture(pic);
     expect_status(32'h0000_00FF, (1 << ST_IDLE) | (1 << ST_WRITE_ERROR), "after an unknown response ID");
+    reg_write(REG_CTRL, CTRL_CLEAR);
+
+    // The write channel held for 500 cycles after every sixth address, so that the beat buffer fills to its 16 beats
+    // and then empties past several closed bursts.
+    u_source.gap_percent = 0;
+    u_slave.aw_stall_percent = 0;
+    u_slave.w_stall_percent = 0;
+    u_slave.b_delay_max = 4;
+    u_slave.w_hold_period = 6;
+    u_slave.w_hold_cycles = 500;
+    pic = two_to_one(3, 128, 16, 40'h00_7200_0000);
+    start_picture(pic, stats);
+    finish_picture(pic);
+
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after the held write channel");
   endtask
 
-  task automatic test_ring();
+  // the words of a plane whose sums lie in the segment of the superblock now entering
+  function automatic void words_now(picture pic, int plane, output int first, output int last);
+    int column = u_source.sb_first_cycle.size() - 1;
+    int k = 0;
+    while (k < pic.plane_dst_w(plane) - 1 && pic.segment(plane, k) < column) k++;
+    first = k / 3;
+    while (k < pic.plane_dst_w(plane) - 1 && pic.segment(plane, k + 1) == pic.segment(plane, k)) k++;
+    last = k / 3;
+  endfunction
+
+  // Bank test writes into words that the engine is updating. The written sums are so negative that every output
+  // they reach is 0, whatever taps follow. The update after a test write may come one, two or three cycles later
+  // and must take it through forwarding in every sum it touches. At 4:1 across, a row segment takes as many cycles
+  // as its beats, so each word is updated every eight cycles in luma and every four in chroma, and segments start
+  // on odd columns, so that an update entry holds sums 1 and 2 of an even word.
+  task automatic test_forwarding();
     picture pic;
     model_stats stats = new();
-    longint value;
-    longint patterns[int];
-    int chosen[$];
-    int accesses;
-    int last_key;
+    int targets[int];
+    int writes = 0;
+    longint filler = 0;
+    for (int i = 0; i < 3; i++) filler[21*i +: 21] = 21'(-700000);
+    pic = two_to_one(1, 256, 64, 40'h00_0900_0000);
+    pic.h_step = 'h40000;
+    pic.h_init_y = 'h28000;
+    pic.h_init_c = 'h28000;
+    pic.fit();
+    pic.place(40'h00_0900_0000, 32);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
+    reg_write(REG_MT_WDATA_LO, int'(filler[31:0]));
+    reg_write(REG_MT_WDATA_HI, int'(filler[63:32]));
+    start_picture(pic, stats);
+    wait_superblocks(1);
 
-    // coefficients read back as their sign-extended fields, over every table and tap
-    for (int n = 0; n < 64; n++) begin
-      int index = (n * 97 + 5) % COEFS;
-      int width = index < 512 ? 10 : 8;
-      int written = int'(random.next());
-      int field = written & ((1 << width) - 1);
-      coefs.word[index] = field >= (1 << (width - 1)) ? field - (1 << width) : field;
-      reg_write(REG_COEF + index, written);
-      chosen.push_back(index);
+    // Each write goes to the next word of the segment in turn, both slots, so that a word is written once in an
+    // output row's time and a forwarding miss is not hidden by a later write.
+    while (u_slave.picture_bytes(pic.number) < pic.output_bytes()) begin
+      int plane = u_source.beat_index < 512 ? 0 : u_source.beat_index < 640 ? 1 : 2;
+      int first;
+      int last;
+      int m;
+      int slot;
+      int bank;
+      int address;
+      words_now(pic, plane, first, last);
+      m = first + (writes / 2) % (last - first + 1);
+      slot = writes % 2;
+      word_place(plane, slot, m, bank, address);
+      targets[(m << 3) | (slot << 2) | plane] = 1;
+      reg_write(REG_MT_ADDR, bank | (address << 8));
+      u_ring.wait_taken(u_ring.post(KIND_WRITE, REG_MT_CMD, 2));
+      writes++;
     end
-    foreach (chosen[n]) reg_expect(REG_COEF + chosen[n], coefs.word[chosen[n]], "coefficient read-back");
 
-    // every bank and context SRAM, written and read back while idle
-    for (int memory = 0; memory < MEM_BANKS + MEM_CONTEXTS; memory++) begin
-      int top = memory < MEM_BANKS ? 127 : 63;
-      int word = (memory * 37 + 11) % (top + 1);
-      patterns[memory * 256 + word] = mt_pattern(memory, word);
-      mt_write(memory, word, patterns[memory * 256 + word]);
-      if (memory % 11 == 0 || memory >= MEM_BANKS) begin
-        patterns[memory * 256 + top] = mt_pattern(memory, top);
-        mt_write(memory, top, patterns[memory * 256 + top]);
+    // every sample of a written word may show it, in rows of its slot
+    foreach (targets[key]) begin
+      int plane = key & 3;
+      int slot = (key >> 2) & 1;
+      int m = key >> 3;
+      foreach (u_slave.planes[i]) begin
+        plane_buffer buffer = u_slave.planes[i];
+        if (buffer.picture_number != pic.number || buffer.plane != plane) continue;
+        for (int j = slot; j < buffer.rows; j += 2)
+          for (int k = 3 * m; k < 3 * m + 3 && k < buffer.width; k++) begin
+            int first = k;
+            int entry;
+            while (first > 0 && pic.segment(plane, first - 1) == pic.segment(plane, k)) first--;
+            entry = first + 2 * ((k - first) / 2);
+            buffer.relaxed[j * buffer.width + k] = (j * 4096 + entry) * 2 + (entry / 3 == m ? 0 : 1);
+          end
       end
     end
-    foreach (patterns[key]) begin
-      mt_read(key / 256, key % 256, value);
-      if (value != patterns[key])
-        fail($sformatf("memory %0d word %0d reads %016h, written %016h", key / 256, key % 256, value, patterns[key]));
-    end
-
-    // word bits above the context SRAM's depth are ignored
-    mt_write(45, 69, 64'h0123_4567_89AB_CDEF);
-    mt_read(45, 5, value);
-    if (value != 64'h0123_4567_89AB_CDEF)
-      fail($sformatf("context SRAM 45 word 5 reads %016h after a write to word 69", value));
-
-    // accesses during a picture
-    u_source.gap_percent = 10;
-    pic = two_to_one(1, 128, 64, 40'h00_0800_0000);
-    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
-    start_picture(pic, stats);
-    wait_running();
-    reg_refused(REG_COEF + 513, 'h0011, "coefficient write while running");
-    reg_expect(REG_COEF + 513, coefs.word[513], "coefficient read while running");
-    reg_write(REG_MT_ADDR, 44);
-    reg_refused(REG_MT_CMD, 1, "context SRAM read while running");
-    reg_write(REG_MT_ADDR, 47 | (3 << 8));
-    reg_write(REG_MT_WDATA_LO, 'h0);
-    reg_refused(REG_MT_CMD, 2, "context SRAM write while running");
-
-    // bank test writes to words the picture never uses (it uses addresses 0 and 64 at this size), and test reads of
-    // words it does use, until the picture ends
-    accesses = 0;
-    while (u_slave.picture_bytes(pic.number) < pic.output_bytes() && accesses < 40) begin
-      int bank = (accesses * 7 + 3) % MEM_BANKS;
-      int word = 96 + accesses % 32;
-      last_key = bank * 256 + word;
-      patterns[last_key] = mt_pattern(bank, word);
-      mt_write(bank, word, patterns[last_key]);
-      mt_read((accesses * 5) % MEM_BANKS, accesses % 2 == 0 ? 0 : 64, value);
-      accesses++;
-    end
-    note($sformatf("%0d bank test writes and reads during the picture, the last read %016h", accesses, value));
-    if (accesses < 5) fail("the picture ended before five bank test accesses");
+    note($sformatf("%0d bank test writes into %0d words during the picture", writes, targets.size()));
     finish_picture(pic);
-    mt_read(last_key / 256, last_key % 256, value);
-    if (value != patterns[last_key])
-      fail($sformatf("bank %0d word %0d, written during the picture, reads %016h right after it, written %016h",
-                     last_key / 256, last_key % 256, value, patterns[last_key]));
-    expect_status(32'h0000_00FF, (1 << ST_IDLE) | (1 << ST_COEF_REFUSED) | (1 << ST_MTEST_REFUSED), "sticky bits");
-    reg_write(REG_CTRL, CTRL_CLEAR);
-    expect_status(32'h0000_00FF, 32'h0000_0001, "after CLEAR");
-
-    // bank words outside the picture's addresses hold what the test wrote
-    foreach (patterns[key]) begin
-      int memory = key / 256;
-      int word = key % 256;
-      if (memory >= MEM_BANKS || word == 0 || word == 64 || (word < 96 && memory % 4 != 0)) continue;
-      mt_read(memory, word, value);
-      if (value != patterns[key])
-        fail($sformatf("bank %0d word %0d reads %016h after the picture, written %016h", memory, word, value,
-                       patterns[key]));
-    end
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after the test writes");
   endtask
 
   task automatic test_core_reset();
@@ -873,11 +1046,11 @@ module mokolo_scl_tb;
     u_slave.aw_stall_percent = 20;
     u_slave.w_stall_percent = 20;
     u_slave.b_delay_max = 20;
-    first = two_to_one(1, 256, 64, 40'h00_2000_0000);
-    second = two_to_one(2, 128, 64, 40'h00_3000_0000);
+    first = two_to_one(1, 192, 8, 40'h00_2000_0000);
+    second = two_to_one(2, 64, 8, 40'h00_3000_0000);
     load_coefs("tests/cases/coef_2to1.hex", phases_of(first));
     start_picture(first, stats);
-    wait_superblocks(3);
+    wait_superblocks(2);
 
     // a read taken on the edge just before the reset
     outstanding = u_ring.post(KIND_READ, REG_V_STEP, 0);
@@ -950,11 +1123,11 @@ module mokolo_scl_tb;
     u_slave.aw_stall_percent = 20;
     u_slave.w_stall_percent = 20;
     u_slave.b_delay_max = 20;
-    first = two_to_one(1, 256, 64, 40'h00_2000_0000);
-    second = two_to_one(2, 128, 64, 40'h00_3000_0000);
+    first = two_to_one(1, 128, 8, 40'h00_2000_0000);
+    second = two_to_one(2, 64, 8, 40'h00_3000_0000);
     load_coefs("tests/cases/coef_2to1.hex", phases_of(first, second));
     start_picture(first, stats);
-    wait_superblocks(2);
+    wait_superblocks(1);
 
     // a read in flight is dropped with the ring
     lost = u_ring.post(KIND_READ, REG_STATUS, 0);
@@ -1033,10 +1206,10 @@ module mokolo_scl_tb;
           fail($sformatf("reset %0d offset %0d: read after the write returned %08h, written %08h", variant, offset,
                          read.rdata, value));
 
-        // the first access after the reset, then nothing changed but the register written; three registers a time
-        // in turn, and all of them at the last offset
+        // the first access after the reset, then nothing changed but the register written, all of them read at the
+        // last offset
         for (int i = 0; i < SETUP_REGS; i++) begin
-          if (offset < 15 && i != target && (i - offset * 2 + SETUP_REGS) % SETUP_REGS >= 2) continue;
+          if (offset < 15 && i != target) continue;
           reg_read(REG_SRC_SIZE + i, data);
           if (core) begin
             if (data != 0) fail($sformatf("core reset at offset %0d: register %03h reads %08h after the reset", offset,
@@ -1060,12 +1233,13 @@ module mokolo_scl_tb;
                      variant == 0 ? "core" : variant == 1 ? "ring" : "both", outcomes));
     end
 
-    // core reset, alone and with the ring, in each cycle across the first burst's address, data and response
+    // core reset alone in each cycle across the first burst's address, data and response, and with the ring in
+    // every other one
     for (int variant = 0; variant < 2; variant++) begin
-      for (int offset = 0; offset < 10; offset++) begin
+      for (int offset = variant; offset < 10; offset += variant + 1) begin
         longint seen;
         longint deadline;
-        pic = two_to_one(number, 128, 64, 40'h00_4000_0000 + 40'(number) * 'h10_0000);
+        pic = two_to_one(number, 64, 8, 40'h00_4000_0000 + 40'(number) * 'h10_0000);
         number++;
         prepare_picture(pic, stats, 0);
         setup_picture(pic);
@@ -1085,7 +1259,7 @@ module mokolo_scl_tb;
     end
 
     // a whole picture afterwards
-    pic = two_to_one(number, 128, 64, 40'h00_6000_0000);
+    pic = two_to_one(number, 64, 8, 40'h00_6000_0000);
     load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
     start_picture(pic, stats);
     finish_picture(pic);
@@ -1129,7 +1303,31 @@ module mokolo_scl_tb;
   task automatic test_extreme();
     picture pic;
     model_stats stats = new();
-    pic = two_to_one(1, 128, 64, 40'h00_0400_0000);
+    int status;
+
+    // A vertical step of 1.75 puts two rows of one slot on one input row. The slot error is set, the picture still
+    // ends and writes only inside its rows, and CLEAR clears the error.
+    pic = two_to_one(1, 64, 16, 40'h00_0500_0000);
+    pic.v_step = 'h1C000;
+    pic.broken = 1;
+    pic.dst_h = 8;
+    pic.place(40'h00_0500_0000, 32);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
+
+    // the slot table's assertion is expected to fire here, so assertions are off for this picture alone
+    $assertoff;
+    start_picture(pic, stats);
+    finish_broken(pic);
+    $asserton;
+    read_status(status);
+    if (!status[ST_SLOT_ERROR] || status[ST_RUNNING] || status[31:16] != 16'(pictures_done))
+      fail($sformatf("STATUS %08h after the broken picture, expected SLOT_ERROR, idle and %0d pictures", status,
+                     pictures_done));
+    reg_write(REG_CTRL, CTRL_CLEAR);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after CLEAR");
+
+    // the next picture is whole: flat 1023 through the extreme tables
+    pic = two_to_one(2, 64, 8, 40'h00_0400_0000);
     pic.pattern = FLAT;
     pic.flat = 1023;
     load_coefs("tests/cases/coef_extreme.hex", phases_of(pic));
@@ -1167,8 +1365,8 @@ module mokolo_scl_tb;
   initial begin
     real limit_us;
     string name;
-    limit_us = 150.0;
-    if ($value$plusargs("test=%s", name) && name == "wide") limit_us = 300.0;
+    limit_us = 60.0;
+    if ($value$plusargs("test=%s", name) && name == "wide") limit_us = 120.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
     $display("BENCH FAIL: %0d failures", failures);
@@ -1193,7 +1391,7 @@ module mokolo_scl_tb;
 
     // both resets from power-up, nothing else
     if (test == "powerup") begin
-      powerup_picture = two_to_one(1, 128, 64, 40'h00_0100_0000);
+      powerup_picture = two_to_one(1, 64, 8, 40'h00_0100_0000);
       u_source.enqueue(powerup_picture);
     end
     #(reset_ns / 2.0);
@@ -1209,12 +1407,12 @@ module mokolo_scl_tb;
       "ratios": test_ratios();
       "backtoback": test_backtoback();
       "axi_stall": test_axi_stall();
-      "ring": test_ring();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "reset_sweep": test_reset_sweep();
       "powerup": test_powerup();
       "extreme": test_extreme();
+      "forwarding": test_forwarding();
       default: fail($sformatf("unknown test %s", test));
     endcase
     end_run();

@@ -30,6 +30,8 @@ module scl_axi_slave
   int aw_stall_percent;
   int w_stall_percent;
   int b_delay_max;
+  int w_hold_period;
+  int w_hold_cycles;
   int error_burst;
   int bad_id_burst;
   longint final_bytes;
@@ -53,6 +55,7 @@ module scl_axi_slave
   int beats_applied;
   longint bytes_total;
   longint hold_until;
+  longint w_hold_until;
   int responses_sent;
   longint awvalid_cycles;
   bit aw_waiting;
@@ -65,6 +68,8 @@ module scl_axi_slave
     aw_stall_percent = 0;
     w_stall_percent = 0;
     b_delay_max = 0;
+    w_hold_period = 0;
+    w_hold_cycles = 0;
     error_burst = -1;
     bad_id_burst = -1;
     final_bytes = 0;
@@ -79,6 +84,7 @@ module scl_axi_slave
     beats_applied = 0;
     bytes_total = 0;
     hold_until = 0;
+    w_hold_until = 0;
     responses_sent = 0;
     awvalid_cycles = 0;
     aw_waiting = 0;
@@ -121,20 +127,56 @@ module scl_axi_slave
     return total;
   endfunction
 
-  // every sample of every plane written once with its value, then the buffers released
+  function automatic int unanswered(int picture_number);
+    int total = 0;
+    foreach (planes[i]) if (planes[i].picture_number == picture_number) total += planes[i].unanswered;
+    return total;
+  endfunction
+
+  function automatic realtime last_address_at(int picture_number);
+    realtime last = 0;
+    foreach (planes[i])
+      if (planes[i].picture_number == picture_number && planes[i].last_address_at > last)
+        last = planes[i].last_address_at;
+    return last;
+  endfunction
+
+  function automatic plane_buffer find_plane(longint address);
+    foreach (planes[i]) if (planes[i].holds(address)) return planes[i];
+    return null;
+  endfunction
+
+  // Every sample of every plane written once with its value, then the buffers released. A relaxed sample, in a
+  // word that a bank test write replaced during the picture, may read 0 instead, but the samples of one update
+  // entry must agree: all as expected or all 0.
   function automatic int check_picture(int picture_number);
     int wrong = 0;
+    int zeroed = 0;
     foreach (planes[i]) begin
       plane_buffer buffer = planes[i];
       int plane_wrong = 0;
       int first_row = -1;
+      bit [1:0] outcome[int];
       if (buffer.picture_number != picture_number) continue;
+      if (buffer.loose) continue;
+      if (buffer.bursts_missing() > 0)
+        fail($sformatf("picture %0d plane %0d: %0d of its %0d row segment bursts never came", picture_number,
+                       buffer.plane, buffer.bursts_missing(), buffer.bursts_expected));
       for (int j = 0; j < buffer.rows; j++) begin
         for (int k = 0; k < buffer.width; k++) begin
           int index = j * 2 * buffer.width + 2 * k;
           int expected = buffer.expected[j * buffer.width + k];
           int seen = {buffer.data[index + 1], buffer.data[index]};
-          if (buffer.count[index] != 1 || buffer.count[index + 1] != 1 || seen != expected) begin
+          bit once = buffer.count[index] == 1 && buffer.count[index + 1] == 1;
+          if (once && buffer.relaxed.exists(j * buffer.width + k) && seen != expected && seen == 0) begin
+            int group = buffer.relaxed[j * buffer.width + k];
+            outcome[group] |= 2'b10;
+            zeroed++;
+            continue;
+          end
+          if (once && buffer.relaxed.exists(j * buffer.width + k) && seen == expected && expected != 0)
+            outcome[buffer.relaxed[j * buffer.width + k]] |= 2'b01;
+          if (!once || seen != expected) begin
             plane_wrong++;
             if (first_row < 0) first_row = j;
             if (plane_wrong <= 6)
@@ -144,11 +186,19 @@ module scl_axi_slave
           end
         end
       end
+      foreach (outcome[group])
+        if (outcome[group] == 2'b11) begin
+          plane_wrong++;
+          if (plane_wrong <= 6)
+            fail($sformatf("picture %0d plane %0d row %0d: the entry from column %0d shows a bank test write in only some sums",
+                           picture_number, buffer.plane, group / 8192, (group / 2) % 4096));
+        end
       if (plane_wrong > 0)
         fail($sformatf("picture %0d plane %0d: %0d of %0d samples wrong, from row %0d on", picture_number, buffer.plane,
                        plane_wrong, buffer.rows * buffer.width, first_row));
       wrong += plane_wrong;
     end
+    if (zeroed > 0) note($sformatf("picture %0d: %0d samples show a bank test write", picture_number, zeroed));
     drop_picture(picture_number);
     return wrong;
   endfunction
@@ -159,14 +209,11 @@ module scl_axi_slave
     longint row;
     longint column;
     int index;
-    if (burst.buffer < 0) begin
-      foreach (planes[i]) if (planes[i].holds(address)) burst.buffer = i;
-      if (burst.buffer < 0) begin
-        complain($sformatf("burst %0d writes %010h, outside every plane", burst.number, address));
-        return;
-      end
+    if (burst.target == null) begin
+      complain($sformatf("burst %0d writes %010h, outside every plane", burst.number, address));
+      return;
     end
-    buffer = planes[burst.buffer];
+    buffer = burst.target;
     if (!buffer.holds(address)) begin
       complain($sformatf("burst %0d writes %010h, outside the plane it started in", burst.number, address));
       return;
@@ -185,7 +232,7 @@ module scl_axi_slave
       return;
     end
     index = int'(row) * 2 * buffer.width + int'(column);
-    if (buffer.count[index] == 1)
+    if (buffer.count[index] == 1 && !buffer.loose)
       complain($sformatf("byte %010h of plane %0d row %0d written twice", address, buffer.plane, row));
     if (buffer.count[index] < 255) buffer.count[index]++;
     buffer.data[index] = value;
@@ -231,6 +278,17 @@ module scl_axi_slave
     if (awlen > 8'd15) complain($sformatf("burst %0d: awlen %0d", burst.number, awlen));
     if ((awaddr & 40'hFFF) + 16 * (awlen + 1) > 4096)
       complain($sformatf("burst %0d: %0d beats from %010h cross a 4 KiB boundary", burst.number, awlen + 1, awaddr));
+
+    // a burst is one row segment's bytes, split only at a page end or after 16 beats
+    burst.target = find_plane(longint'(awaddr));
+    if (burst.target != null) begin
+      burst.target.unanswered++;
+      burst.target.last_address_at = $realtime;
+      if (!burst.target.loose && !burst.target.take_burst(longint'(awaddr), int'(awlen)))
+        complain($sformatf("burst %0d: %0d beats from %010h are not a burst of a row segment of plane %0d",
+                           burst.number, awlen + 1, awaddr, burst.target.plane));
+    end
+    if (w_hold_period > 0 && aw_count % w_hold_period == 0) w_hold_until = cycle + w_hold_cycles;
     bursts.push_back(burst);
   endfunction
 
@@ -248,6 +306,7 @@ module scl_axi_slave
     aw_waiting = 0;
     w_waiting = 0;
     hold_until = 0;
+    w_hold_until = 0;
   endfunction
 
   function automatic bit response_due();
@@ -298,6 +357,7 @@ module scl_axi_slave
       // write responses in order, after a random delay
       if (bvalid && bready) begin
         responses_sent++;
+        if (answering.target != null) answering.target.unanswered--;
         answering = null;
       end
       if (response_due()) begin
@@ -310,7 +370,7 @@ module scl_axi_slave
       end
 
       awready <= !random.chance(aw_stall_percent);
-      wready <= !random.chance(w_stall_percent);
+      wready <= cycle >= w_hold_until && !random.chance(w_stall_percent);
     end
   end
 

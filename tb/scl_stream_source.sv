@@ -22,9 +22,11 @@ module scl_stream_source
   longint cycle;
   longint sb_first_cycle[$];
   longint first_beat_wait[$];
+  realtime first_beat_at[$];
   int pictures_sent;
   int pictures_aborted;
   int beats_sent;
+  int beat_index;
   bit busy;
 
   initial begin
@@ -36,6 +38,7 @@ module scl_stream_source
     pictures_sent = 0;
     pictures_aborted = 0;
     beats_sent = 0;
+    beat_index = 0;
     busy = 0;
     tvalid = 0;
     tdata = 0;
@@ -135,8 +138,12 @@ module scl_stream_source
             return;
           end
           beats_sent++;
+          beat_index = b;
           if (b == 0) sb_first_cycle.push_back(cycle);
-          if (m == 0 && n == 0 && b == 0) first_beat_wait.push_back(cycle - offered_at);
+          if (m == 0 && n == 0 && b == 0) begin
+            first_beat_wait.push_back(cycle - offered_at);
+            first_beat_at.push_back($realtime);
+          end
         end
       end
     end
