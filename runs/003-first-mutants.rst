@@ -14,8 +14,23 @@ The survivors fell into a few groups:
 * the slot error status bit, which only a setup that breaks the rules can raise;
 * memory test addressing of chroma banks and the read clock of a context SRAM.
 
-Each group was answered with directed cases in the testbench, never by changing the design. The second run's
-figures are in the table of runs.
+Each group was answered with directed cases in the testbench, never by changing the design: every coefficient
+written and read back, two output rows finishing on a plane's last input row, bank test writes into words under
+update, a vertical step of 1.75 that raises SLOT_ERROR while the picture still ends, and test accesses to every
+chroma bank and context SRAM. The runs were also shortened from 71 s to 40 s in all, mainly by making the
+8192-wide picture four rows high. A second run of the check on that bench gave:
 
-Run: ``signoff run signoff/mokolo_scl.toml --only mutants`` on the working tree after commit f6be1a6,
-while the output stage's two-segment change and the tile input stage were not yet committed.
+=================== =========== ===========
+draw                first run   second run
+=================== =========== ===========
+all modules (30)    15          23
+control logic (20)  10          16
+=================== =========== ===========
+
+Control logic now passes its 70% bar. Over all modules 77% is still under 85%, and seven survivors remain: the
+slot table's tap count bits, the output stage's held-segment replay count, a chroma bank bound in the test
+access, a context SRAM's read clock and test select, and one stored coefficient bit.
+
+Runs: ``signoff run signoff/mokolo_scl.toml --only mutants``, first on the working tree after commit f6be1a6,
+while the output stage's two-segment change and the tile input stage were not yet committed, then on the
+testbench of commit c7bc212 (second run).
