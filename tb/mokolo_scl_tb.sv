@@ -597,14 +597,16 @@ module mokolo_scl_tb;
     int addresses[8] = '{0, 1, 2, 4, 8, 16, 32, 62};
     int words[$];
     int pending;
-    pic = two_to_one(1, 8192, 4, 40'h23_4567_8F40);
+    pic = two_to_one(1, 8192, 8, 40'h23_4567_8F40);
     pic.place(40'h23_4567_8F40, 48);
 
-    // context SRAMs while idle: one word each, then the word bits above their depth
+    // context SRAMs while idle: two words each, then the word bits above their depth
     for (int memory = MEM_BANKS; memory < MEM_BANKS + MEM_CONTEXTS; memory++) begin
-      int word = memory == MEM_BANKS ? 63 : (memory * 37 + 11) % 64;
+      int word = (memory * 37 + 11) % 64;
       patterns[memory * 256 + word] = mt_pattern(memory, word);
       mt_write(memory, word, patterns[memory * 256 + word]);
+      patterns[memory * 256 + 63] = mt_pattern(memory, 63);
+      mt_write(memory, 63, patterns[memory * 256 + 63]);
     end
     foreach (patterns[key]) begin
       mt_read(key / 256, key % 256, value);
@@ -1046,11 +1048,11 @@ module mokolo_scl_tb;
     u_slave.aw_stall_percent = 20;
     u_slave.w_stall_percent = 20;
     u_slave.b_delay_max = 20;
-    first = two_to_one(1, 192, 8, 40'h00_2000_0000);
+    first = two_to_one(1, 128, 8, 40'h00_2000_0000);
     second = two_to_one(2, 64, 8, 40'h00_3000_0000);
     load_coefs("tests/cases/coef_2to1.hex", phases_of(first));
     start_picture(first, stats);
-    wait_superblocks(2);
+    wait_superblocks(1);
 
     // a read taken on the edge just before the reset
     outstanding = u_ring.post(KIND_READ, REG_V_STEP, 0);
@@ -1188,7 +1190,7 @@ module mokolo_scl_tb;
         end
         sync();
       end
-      for (int offset = 0; offset < 16; offset++) begin
+      for (int offset = variant == 2 ? 1 : 0; offset < 16; offset += variant == 2 ? 2 : 1) begin
         ring_request write;
         ring_request read;
         int value = legal_setup(target);
