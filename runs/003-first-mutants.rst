@@ -20,17 +20,21 @@ update, a vertical step of 1.75 that raises SLOT_ERROR while the picture still e
 chroma bank and context SRAM. The runs were also shortened from 71 s to 40 s in all, mainly by making the
 8192-wide picture four rows high. A second run of the check on that bench gave:
 
-=================== =========== ===========
-draw                first run   second run
-=================== =========== ===========
-all modules (30)    15          23
-control logic (20)  10          16
-=================== =========== ===========
+=================== =========== =========== ===========
+draw                first run   second run  third run
+=================== =========== =========== ===========
+all modules (30)    15          23          25
+control logic (20)  10          16          18
+=================== =========== =========== ===========
 
-Control logic now passes its 70% bar. Over all modules 77% is still under 85%, and seven survivors remain: the
-slot table's tap count bits, the output stage's held-segment replay count, a chroma bank bound in the test
-access, a context SRAM's read clock and test select, and one stored coefficient bit.
+The second run used a wide picture four rows high, which lost the chroma slot-1 words that three mutants
+show in; the third run uses eight rows. Control logic passes its 70% bar. Over all modules 83% is still under
+85%. Four of the five survivors change nothing that a legal input reaches at the ports: the context test
+select after its data is captured, the held segment's replay count (used only when a marker closes a held
+segment, which never happens), lane 1 valid without lane 0, and a context SRAM's read clock while its address
+and data are held. The fifth sends a Cb bank test access through the wrong update port; it reaches the right
+word but misses forwarding from updates one to three cycles around it, which the ports cannot time.
 
 Runs: ``signoff run signoff/mokolo_scl.toml --only mutants``, first on the working tree after commit f6be1a6,
 while the output stage's two-segment change and the tile input stage were not yet committed, then on the
-testbench of commit c7bc212 (second run).
+testbench of commit c7bc212 (second run) and of commit 7b4fe74 (third run).
