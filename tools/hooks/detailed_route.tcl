@@ -2,3 +2,6 @@
 proc mend_route {} {
   finish_route
 }
+
+
+source [file join $::env(LAYOUT_HOOKS) wiring.tcl]

@@ -1,0 +1,1 @@
+source [file join $::env(LAYOUT_HOOKS) wiring.tcl]
