@@ -409,7 +409,7 @@ package mokolo_scl_bench_pkg;
     shortint expected[];
     longint bytes_written;
     int shapes[longint];
-    int relaxed[int];
+    bit relaxed[int];
     int bursts_expected;
     int unanswered;
     realtime last_address_at;
@@ -656,6 +656,90 @@ package mokolo_scl_bench_pkg;
       weight[rows - 1] += coefs.v(cls, q, t);
     end
     return rows;
+  endfunction
+
+  // Issue order of the update that output column k of a plane takes from input row r: superblock row, segment,
+  // input row, then the update entry, which holds LANES outputs counted from the segment's first output.
+  function automatic longint update_key(picture pic, int plane, int r, int k);
+    int segment = pic.segment(plane, k);
+    int first = k;
+    int block_rows = plane == 0 ? 64 : 32;
+    while (first > 0 && pic.segment(plane, first - 1) == segment) first--;
+    return ((longint'(r / block_rows) * 128 + segment) * 8192 + r) * 8192
+           + first + scl_pkg::LANES * ((k - first) / scl_pkg::LANES);
+  endfunction
+
+  // A bank test write replaces the whole word at one point between two updates, and later updates add to it. In
+  // a row of its slot, a sum of word m then shows its written value plus the updates after the latest such point
+  // between its own first and last update, or the model's value where there is none. Every set of points among
+  // the word's updates is tried, since the ports do not tell when a write lands or how many land in one row.
+  function automatic int check_written_word(picture pic, coef_set coefs, plane_buffer buffer, int slot, int m,
+                                            longint written);
+    int plane = buffer.plane;
+    int bad = 0;
+    for (int j = slot; j < buffer.rows; j += 2) begin
+      int tap_row[4];
+      int weight[4];
+      int rows;
+      int sums;
+      int seen[3];
+      int model[3];
+      longint key[3][4];
+      int product[3][4];
+      longint order[$];
+      bit differs;
+      bit explained;
+
+      sums = 0;
+      differs = 0;
+      for (int i = 0; i < 3 && 3 * m + i < buffer.width; i++) begin
+        int index = 2 * (j * buffer.width + 3 * m + i);
+        seen[i] = {buffer.data[index + 1], buffer.data[index]};
+        model[i] = buffer.expected[j * buffer.width + 3 * m + i];
+        if (seen[i] != model[i]) differs = 1;
+        sums++;
+      end
+      if (!differs) continue;
+
+      // updates of each sum, in issue order
+      rows = tap_set(pic, coefs, plane, j, tap_row, weight);
+      order.delete();
+      for (int i = 0; i < sums; i++)
+        for (int t = 0; t < rows; t++) begin
+          bit known = 0;
+          key[i][t] = update_key(pic, plane, tap_row[t], 3 * m + i);
+          product[i][t] = weight[t] * h_result(pic, coefs, plane, tap_row[t], 3 * m + i);
+          foreach (order[u]) if (order[u] == key[i][t]) known = 1;
+          if (!known) order.push_back(key[i][t]);
+        end
+      order.sort();
+
+      // point g lies just before update g, so only points 1 to size - 1 can fall inside a window
+      explained = 0;
+      for (int points = 0; points < (1 << (order.size() - 1)) && !explained; points++) begin
+        bit match = 1;
+        for (int i = 0; i < sums; i++) begin
+          int value = model[i];
+          for (int g = order.size() - 1; g >= 1; g--)
+            if (points[g - 1] && order[g - 1] >= key[i][0] && order[g] <= key[i][rows - 1]) begin
+              int sum = int'(signed'(written[21 * i +: 21]));
+              for (int t = 0; t < rows; t++) if (key[i][t] >= order[g]) sum += product[i][t];
+              value = clamp((sum + 32) >>> 6, 0, 1023);
+              break;
+            end
+          if (value != seen[i]) match = 0;
+        end
+        explained = match;
+      end
+      if (!explained) begin
+        bad++;
+        fail($sformatf("picture %0d plane %0d row %0d: word %0d of slot %0d reads %0d %0d %0d (model %0d %0d %0d), %s",
+                       pic.number, plane, j, m, slot, seen[0], sums > 1 ? seen[1] : -1, sums > 2 ? seen[2] : -1,
+                       model[0], sums > 1 ? model[1] : -1, sums > 2 ? model[2] : -1,
+                       "which no order of its bank test writes among the updates gives"));
+      end
+    end
+    return bad;
   endfunction
 
   // bank and address of word m of a row slot

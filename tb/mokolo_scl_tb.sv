@@ -967,18 +967,19 @@ module mokolo_scl_tb;
     last = k / 3;
   endfunction
 
-  // Bank test writes into words that the engine is updating. The written sums are so negative that every output
-  // they reach is 0, whatever taps follow. The update after a test write may come one, two or three cycles later
-  // and must take it through forwarding in every sum it touches. At 4:1 across, a row segment takes as many cycles
-  // as its beats, so each word is updated every eight cycles in luma and every four in chroma, and segments start
-  // on odd columns, so that an update entry holds sums 1 and 2 of an even word.
+  // Bank test writes of a zero word into words that the engine is updating. A word then shows, in each sum, the
+  // updates after the write, so the rows it was written in can be told apart and every sum of the word must agree
+  // on one point among the updates. The update after a test write may come one, two or three cycles later and must
+  // take it through forwarding. At 4:1 across, a row segment takes as many cycles as its beats, so each word is
+  // updated every eight cycles in luma and every four in chroma, and segments start on odd columns, so that an
+  // update entry holds sums 1 and 2 of an even word.
   task automatic test_forwarding();
     picture pic;
     model_stats stats = new();
+    plane_buffer buffers[3];
     int targets[int];
     int writes = 0;
-    longint filler = 0;
-    for (int i = 0; i < 3; i++) filler[21*i +: 21] = 21'(-700000);
+    int bad = 0;
     pic = two_to_one(1, 256, 64, 40'h00_0900_0000);
     pic.h_step = 'h40000;
     pic.h_init_y = 'h28000;
@@ -986,13 +987,16 @@ module mokolo_scl_tb;
     pic.fit();
     pic.place(40'h00_0900_0000, 32);
     load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
-    reg_write(REG_MT_WDATA_LO, int'(filler[31:0]));
-    reg_write(REG_MT_WDATA_HI, int'(filler[63:32]));
+    reg_write(REG_MT_WDATA_LO, 0);
+    reg_write(REG_MT_WDATA_HI, 0);
     start_picture(pic, stats);
+    foreach (u_slave.planes[i])
+      if (u_slave.planes[i].picture_number == pic.number) buffers[u_slave.planes[i].plane] = u_slave.planes[i];
     wait_superblocks(1);
 
     // Each write goes to the next word of the segment in turn, both slots, so that a word is written once in an
-    // output row's time and a forwarding miss is not hidden by a later write.
+    // output row's time and a forwarding miss is not hidden by a later write. A chroma segment is only eight
+    // outputs wide, so its end words, whose other sums are updated a superblock later, are left out.
     while (u_slave.picture_bytes(pic.number) < pic.output_bytes()) begin
       int plane = u_source.beat_index < 512 ? 0 : u_source.beat_index < 640 ? 1 : 2;
       int first;
@@ -1002,6 +1006,10 @@ module mokolo_scl_tb;
       int bank;
       int address;
       words_now(pic, plane, first, last);
+      if (plane != 0) begin
+        if (pic.segment(plane, 3 * first) != pic.segment(plane, 3 * first + 2)) first++;
+        if (pic.segment(plane, 3 * last) != pic.segment(plane, 3 * last + 2)) last--;
+      end
       m = first + (writes / 2) % (last - first + 1);
       slot = writes % 2;
       word_place(plane, slot, m, bank, address);
@@ -1011,26 +1019,17 @@ module mokolo_scl_tb;
       writes++;
     end
 
-    // every sample of a written word may show it, in rows of its slot
+    // samples of a written word are checked here, in every row of its slot
     foreach (targets[key]) begin
-      int plane = key & 3;
-      int slot = (key >> 2) & 1;
-      int m = key >> 3;
-      foreach (u_slave.planes[i]) begin
-        plane_buffer buffer = u_slave.planes[i];
-        if (buffer.picture_number != pic.number || buffer.plane != plane) continue;
-        for (int j = slot; j < buffer.rows; j += 2)
-          for (int k = 3 * m; k < 3 * m + 3 && k < buffer.width; k++) begin
-            int first = k;
-            int entry;
-            while (first > 0 && pic.segment(plane, first - 1) == pic.segment(plane, k)) first--;
-            entry = first + 2 * ((k - first) / 2);
-            buffer.relaxed[j * buffer.width + k] = (j * 4096 + entry) * 2 + (entry / 3 == m ? 0 : 1);
-          end
-      end
+      plane_buffer buffer = buffers[key & 3];
+      for (int j = (key >> 2) & 1; j < buffer.rows; j += 2)
+        for (int k = 3 * (key >> 3); k < 3 * (key >> 3) + 3 && k < buffer.width; k++)
+          buffer.relaxed[j * buffer.width + k] = 1;
     end
     note($sformatf("%0d bank test writes into %0d words during the picture", writes, targets.size()));
     finish_picture(pic);
+    foreach (targets[key]) bad += check_written_word(pic, coefs, buffers[key & 3], (key >> 2) & 1, key >> 3, 0);
+    note($sformatf("picture %0d: %0d rows of written words out of order", pic.number, bad));
     expect_status(32'h0000_00FF, 32'h0000_0001, "after the test writes");
   endtask
 
