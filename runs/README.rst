@@ -18,6 +18,7 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 8   detailed route       2            n/a        n/a       n/a         0            0      16,220      ``004-clock-tree-and-routing.rst``
 9   placement (CI)       2            +6.2       0         -7.7        not routed   n/a    16,220      this table
 10  mutants              2            n/a        n/a       n/a         n/a          n/a    n/a         ``003-first-mutants.rst``
+11  mutants              2            n/a        n/a       n/a         n/a          n/a    n/a         ``003-first-mutants.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
