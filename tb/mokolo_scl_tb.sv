@@ -1375,6 +1375,14 @@ module mokolo_scl_tb;
   end
 
   initial begin
+    // the resets rise and fall again just after time zero, before any clock edge, so that a synchronizer with
+    // an asynchronous reset sees a falling edge whatever state it starts in
+    rst_n = 0;
+    ring_rst_n = 0;
+    #0.005;
+    rst_n = 1;
+    ring_rst_n = 1;
+    #0.005;
     rst_n = 0;
     ring_rst_n = 0;
     port_checks = 0;
