@@ -3,7 +3,7 @@ source flow/clock_report.tcl
 read_db $build/3_place.odb
 read_sdc constraints/mokolo_scl.sdc
 source $platform/setRC.tcl
-source flow/dont_use.tcl
+source flow/cells.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set cts_options {}
 stage_hook cts
@@ -13,14 +13,22 @@ set_wire_rc -clock -layer M5
 
 # the register file clock pins are built to arrive ahead of the registers by the lead, which the tree takes
 # as skew on purpose. A register file whose clock comes on a long wire keeps less of its lead at the fast
-# corner than the registers do, so a pin short of the fast floor gets that much more lead, scaled by the
-# ratio of the corners, and the tree is built once more.
+# corner than the registers do, and one near the root more, so the tree is built again with each pin's lead
+# corrected: a pin short of the fast floor gets the shortfall, scaled by the ratio of the corners, and a pin
+# beyond the slow range gives back part of its excess. Corrections aim 3 ps inside the range, for the repair
+# to come. The builder does not place a pin exactly, so the leads of the build with the fewest pins outside
+# the range are kept.
 set register_file_pins [register_file_clock_pins]
 set leads [dict create]
 foreach pin $register_file_pins {
   dict set leads [get_full_name $pin] $::env(REGISTER_FILE_LEAD)
 }
-foreach pass {1 2} {
+set slow_most [expr {$::env(REGISTER_FILE_LEAD) + $::env(REGISTER_FILE_LEAD_TOLERANCE)}]
+set slow_least [expr {$::env(REGISTER_FILE_LEAD) - $::env(REGISTER_FILE_LEAD_TOLERANCE)}]
+set fast_least $::env(REGISTER_FILE_LEAD_FAST)
+set best_outside 1e9
+set passes 4
+for {set pass 1} {$pass <= $passes + 1} {incr pass} {
   dict for {name lead} $leads {
     set_clock_latency -$lead [get_pins $name]
   }
@@ -28,21 +36,43 @@ foreach pass {1 2} {
   unset_clock_latency $register_file_pins
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  if {$pass == 2} break
+  if {$pass > $passes} break
 
   set update_pins [update_port_clock_pins]
-  set ratio [expr {[mean_late_arrival $update_pins slow] / [mean_late_arrival $update_pins fast]}]
-  set update_mean [mean_late_arrival $update_pins fast]
-  set short_pins 0
+  set update_slow [mean_late_arrival $update_pins slow]
+  set update_fast [mean_late_arrival $update_pins fast]
+  set ratio [expr {$update_slow / $update_fast}]
+  set outside 0
+  set next $leads
   foreach pin $register_file_pins {
-    set short [expr {$::env(REGISTER_FILE_LEAD_FAST) + 5.0 - ($update_mean - [lindex [clock_arrival $pin fast] 1])}]
+    set name [get_full_name $pin]
+    set lead_fast [expr {$update_fast - [lindex [clock_arrival $pin fast] 1]}]
+    set lead_slow [expr {$update_slow - [lindex [clock_arrival $pin slow] 1]}]
+    if {$lead_fast < $fast_least || $lead_slow < $slow_least || $lead_slow > $slow_most} {
+      incr outside
+    }
+    set short [expr {$fast_least + 3.0 - $lead_fast}]
+    set excess [expr {$lead_slow - ($slow_most - 3.0)}]
     if {$short > 0} {
-      dict set leads [get_full_name $pin] [expr {[dict get $leads [get_full_name $pin]] + $ratio * $short}]
-      incr short_pins
+      dict set next $name [expr {[dict get $leads $name] + $ratio * $short}]
+    } elseif {$excess > 0} {
+      dict set next $name [expr {[dict get $leads $name] - 0.7 * $excess}]
     }
   }
-  puts "cts: $short_pins register file clock pins short of the fast lead"
-  if {$short_pins == 0} break
+  puts "cts: pass $pass, $outside register file clock pins outside the lead range"
+  if {$outside < $best_outside} {
+    set best_outside $outside
+    set best_leads $leads
+    set best_pass $pass
+  }
+  if {$outside == 0} break
+  if {$pass == $passes} {
+    if {$best_pass == $pass} break
+    set leads $best_leads
+    puts "cts: the tree of pass $best_pass is built again"
+  } else {
+    set leads $next
+  }
 }
 
 # port budgets follow the mean arrival of the built tree

@@ -24,6 +24,8 @@ TAP_AREA = 0.108 * ROW_H
 TAP_STEP = 25.0
 
 KEEPOUT = 30.0
+KEEPOUT_MARGIN_SITES = 18
+KEEPOUT_MARGIN_ROWS = 4
 CTX_INSET = 6.0
 PIN_CLEARANCE = 2.0
 
@@ -189,9 +191,11 @@ def main():
         out.write(f"set die_area {{{die[0]:.3f} {die[1]:.3f} {die[2]:.3f} {die[3]:.3f}}}\n")
         out.write(f"set core_area {{{core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}}}\n")
         out.write(f"set keepout {{{keepout[0]:.3f} {keepout[1]:.3f} {keepout[2]:.3f} {keepout[3]:.3f}}}\n")
-        # rows stop a row and a few sites short of the keep-out, whose obstructions would cut their rails
-        out.write(f"set keepout_rows {{{keepout[0] - 4 * SITE_W:.3f} {keepout[1] - ROW_H:.3f} "
-                  f"{keepout[2] + 4 * SITE_W:.3f} {keepout[3] + ROW_H:.3f}}}\n")
+        # rows stop about a micron short of the keep-out, whose obstructions would cut their rails, and whose
+        # edges the routes round it already crowd
+        out.write(f"set keepout_rows {{{keepout[0] - KEEPOUT_MARGIN_SITES * SITE_W:.3f} "
+                  f"{keepout[1] - KEEPOUT_MARGIN_ROWS * ROW_H:.3f} {keepout[2] + KEEPOUT_MARGIN_SITES * SITE_W:.3f} "
+                  f"{keepout[3] + KEEPOUT_MARGIN_ROWS * ROW_H:.3f}}}\n")
         out.write(f"set ctx_strip {{{core[0]:.3f} {gap_low:.3f} {ctx_x + CTX_W:.3f} {gap_high:.3f}}}\n")
         out.write(f"set channel {CHANNEL}\n")
         out.write("set macro_slots {\n")

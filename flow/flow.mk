@@ -10,6 +10,7 @@ LAYOUT_THREADS ?= 8
 SIGNAL_LAYERS = M1-M7
 CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.65
+PORT_BUFFER = BUFx2_ASAP7_75t_R
 SETUP_MARGIN = 0
 # cell density (percent) in global placement beside the keep-out and down to the southern bank row, in the
 # strip above it, and the width (um) of both
@@ -18,7 +19,7 @@ CORRIDOR_TOP_DENSITY = 40
 CORRIDOR_MARGIN = 14
 
 export BUILD_DIR RTL_DIR PLATFORM_DIR SYNTH_THREADS LAYOUT_THREADS
-export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN CORRIDOR_DENSITY CORRIDOR_TOP_DENSITY CORRIDOR_MARGIN
+export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PORT_BUFFER SETUP_MARGIN CORRIDOR_DENSITY CORRIDOR_TOP_DENSITY CORRIDOR_MARGIN
 
 include tools/tools.mk
 
@@ -34,7 +35,7 @@ define flow_stamp
 endef
 
 FLOW_RTL = $(wildcard $(RTL_DIR)/*.sv)
-FLOW_SETUP = flow/setup.tcl flow/dont_use.tcl tools/tools.mk constraints/mokolo_scl.sdc
+FLOW_SETUP = flow/setup.tcl flow/cells.tcl tools/tools.mk constraints/mokolo_scl.sdc
 FLOW_HOOK = $(wildcard tools/hooks/$(1).tcl)
 
 .PHONY: synth floorplan place reports picture check placed FORCE
@@ -74,7 +75,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(FLOW_STAMPS)/grid.md5
 
 # placement, scan stitching and repair
 $(FLOW_STAMPS)/place.md5: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call flow_stamp,$(BUILD_DIR)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(call FLOW_HOOK,place),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SETUP_MARGIN) $(CORRIDOR_DENSITY) $(CORRIDOR_TOP_DENSITY) $(CORRIDOR_MARGIN))
+	$(call flow_stamp,$(BUILD_DIR)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(call FLOW_HOOK,place),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(PORT_BUFFER) $(SETUP_MARGIN) $(CORRIDOR_DENSITY) $(CORRIDOR_TOP_DENSITY) $(CORRIDOR_MARGIN))
 
 $(BUILD_DIR)/3_place.odb: $(FLOW_STAMPS)/place.md5
 	$(LAYOUT_RUN) flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 || { tail -20 $(FLOW_LOGS)/place.log; exit 1; }
@@ -106,13 +107,14 @@ HOLD_MARGIN = 10
 
 # routing and fill: share of each layer's capacity that global routing keeps back
 ROUTING_ADJUSTMENT = M1 0.6 M2-M7 0.25
+KEEPOUT_ROUTING_BAND = 4
 ROUTE_TIME_LIMIT = 3600
 ROUTE_SEED = 1
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 export CLOCK_ROOT_BUFFER CLOCK_BUFFERS REGISTER_FILE_LEAD REGISTER_FILE_LEAD_TOLERANCE REGISTER_FILE_LEAD_FAST
-export HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_TIME_LIMIT ROUTE_SEED FILL_CELLS
+export HOLD_MARGIN ROUTING_ADJUSTMENT KEEPOUT_ROUTING_BAND ROUTE_TIME_LIMIT ROUTE_SEED FILL_CELLS
 
 VIEWS_DIR = $(BUILD_DIR)/views
 
@@ -137,7 +139,7 @@ $(BUILD_DIR)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
 
 # global route and repair
 $(FLOW_STAMPS)/global_route.md5: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call flow_stamp,$(BUILD_DIR)/4_cts.def flow/global_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,global_route),$(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT))
+	$(call flow_stamp,$(BUILD_DIR)/4_cts.def flow/global_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,global_route),$(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT) $(KEEPOUT_ROUTING_BAND))
 
 $(BUILD_DIR)/5_1_global_route.odb: $(FLOW_STAMPS)/global_route.md5
 	$(LAYOUT_RUN) flow/global_route.tcl > $(FLOW_LOGS)/global_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/global_route.log; exit 1; }
@@ -145,13 +147,14 @@ $(BUILD_DIR)/5_1_global_route.odb: $(FLOW_STAMPS)/global_route.md5
 
 # detailed route and fill
 $(FLOW_STAMPS)/route.md5: $(BUILD_DIR)/5_1_global_route.odb FORCE
-	$(call flow_stamp,$(BUILD_DIR)/5_1_global_route.def flow/detailed_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,detailed_route),$(ROUTE_TIME_LIMIT) $(ROUTE_SEED) $(FILL_CELLS))
+	$(call flow_stamp,$(BUILD_DIR)/5_1_global_route.def flow/detailed_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,detailed_route) $(call FLOW_HOOK,wiring),$(ROUTE_TIME_LIMIT) $(ROUTE_SEED) $(FILL_CELLS))
 
 $(BUILD_DIR)/6_final.odb: $(FLOW_STAMPS)/route.md5
 	$(LAYOUT_RUN) flow/detailed_route.tcl > $(FLOW_LOGS)/detailed_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/detailed_route.log; exit 1; }
 
 # timing on extracted parasitics, clock arrivals and router checks of the final database
-$(BUILD_DIR)/reports/6_final_summary.txt: $(BUILD_DIR)/6_final.odb flow/report.tcl flow/clock_report.tcl
+$(BUILD_DIR)/reports/6_final_summary.txt: $(BUILD_DIR)/6_final.odb flow/report.tcl flow/clock_report.tcl \
+  $(call FLOW_HOOK,report) $(call FLOW_HOOK,wiring)
 	REPORT_STAGE=6_final $(LAYOUT_RUN) flow/report.tcl > $(FLOW_LOGS)/report_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/report_final.log; exit 1; }
 	@cat $@
 

@@ -5,7 +5,7 @@ read_sdc constraints/mokolo_scl.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-source flow/dont_use.tcl
+source flow/cells.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 stage_hook global_route
 
@@ -28,6 +28,15 @@ foreach inst [$block getInsts] {
 # capacity kept back for detailed routing
 foreach {layers share} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $share
+}
+# the wires from the update ports to the southern banks crowd round the keep-out's corners, where detailed
+# routing left its last shorts, so a band round it keeps half of each layer for detailed routing
+source $build/floorplan_places.tcl
+lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set band $::env(KEEPOUT_ROUTING_BAND)
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_region_adjustment [list [expr {$keepout_x1 - $band}] [expr {$keepout_y1 - $band}] \
+    [expr {$keepout_x2 + $band}] [expr {$keepout_y2 + $band}]] -layer $layer -adjustment 0.5
 }
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt
 

@@ -2,7 +2,7 @@ source flow/setup.tcl
 read_db $build/2_floorplan.odb
 read_sdc constraints/mokolo_scl.sdc
 source $platform/setRC.tcl
-source flow/dont_use.tcl
+source flow/cells.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 stage_hook place
 
@@ -39,6 +39,28 @@ foreach blockage $corridor {
 }
 write_db $build/3_1_global.odb
 write_def $build/3_1_global.def
+
+# a buffer on every port; buffer_ports leaves out inputs under case analysis, which get one by hand, kept
+# through repair
+buffer_ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[$net getSigType] ne "SIGNAL" || [llength $loads] == 0 || [$port getName] in $clock_ports} {
+    continue
+  }
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} {
+    continue
+  }
+  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer]
+}
 
 # repair at both corners, with the register files' derate from the constraints
 estimate_parasitics -placement
