@@ -22,9 +22,9 @@ model:
 model-tests:
 	python3 -m pytest -q model
 
-# continuous integration at full size: function, model tests, flow through placement with the floorplan
-# check, early sign-off, and the own checks that apply to a placed design; each step is counted, and the
-# first failure does not hide the others
+# continuous integration at full size: function with coverage and mutants, model tests, the flow through
+# detailed routing with the floorplan check, early sign-off of the placement, and the own checks of the routed
+# design; each step is counted, and the first failure does not hide the others
 CI_STEPS = ci-function ci-model ci-flow ci-early ci-checks
 .PHONY: $(CI_STEPS)
 
@@ -38,16 +38,16 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j 8
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 8
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 ci-flow:
-	$(MAKE) -f flow/flow.mk placed
+	$(MAKE) -f flow/flow.mk placed route final
 
 ci-early:
 	signoff run $(CONFIG) --early $(BUILD)/$(TOP)/3_place.def --out $(BUILD)/signoff/ci-early -j 8
 
 ci-checks:
-	$(MAKE) -f checks/checks.mk xcheck scan-shift slvt utilization equivalence
+	$(MAKE) -f checks/checks.mk checks CHECKS="xcheck scan-shift slvt utilization clock-skew equivalence layout-gate"

@@ -45,7 +45,7 @@ SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 # the report line of a run that ended badly: $(call run_failed,NAME,LOG)
 run_failed = { echo "$(1): FAIL exit $$?, see $(2)"; exit 1; }
 
-CHECKS = xcheck reset-random scan-shift slvt utilization clock-skew equivalence
+CHECKS = xcheck reset-random scan-shift slvt utilization clock-skew equivalence layout-gate
 .PHONY: checks $(CHECKS)
 
 # every check runs, whatever the others give
@@ -193,3 +193,16 @@ equivalence:
 	else \
 	  echo "equivalence: FAIL exit $$status, $$($(EQUIV_VERDICT) proof.log | tail -1)"; exit 1; \
 	fi
+
+# the routed layout's own report against the pending list
+LAYOUT_GATE ?= $(BUILD_DIR)/reports/6_final_gate.txt
+
+layout-gate:
+	@[ -f "$(LAYOUT_GATE)" ] && [ ! "$(LAYOUT_GATE)" -ot $(BUILD_DIR)/6_final.odb ] || \
+	  { echo "layout-gate: FAIL no $(LAYOUT_GATE) as new as $(BUILD_DIR)/6_final.odb"; exit 1; }
+	@result=$$(python3 checks/layout_gate.py $(LAYOUT_GATE) --pending signoff/pending 2>&1); status=$$?; \
+	case "$$result" in \
+	  "layout-gate: PASS"*|"layout-gate: FAIL"*) echo "$$result" ;; \
+	  *) echo "layout-gate: FAIL exit $$status, $$(echo "$$result" | tail -1)"; status=1 ;; \
+	esac; \
+	exit $$status
