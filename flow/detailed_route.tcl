@@ -17,6 +17,14 @@ if {[info procs mend_route] ne ""} {
   mend_route
 }
 
+# repair on extracted parasitics: the tree's routed wires put the clock skew at about 50 ps at the slow corner
+# against 17 ps estimated, and hold misses by up to 47 ps without this. The layout tool's own repair routes its
+# changes, since an incremental route of the changed nets alone breaks spacing across the die here.
+if {[info procs repair_routed] eq ""} {
+  error "route: no repair on extracted parasitics for this layout tool"
+}
+repair_routed $::env(SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
+
 # markers left by the router, each as {nets x y}
 proc route_markers {} {
   set build $::build

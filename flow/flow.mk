@@ -110,11 +110,14 @@ ROUTING_ADJUSTMENT = M1 0.6 M2-M7 0.25
 KEEPOUT_ROUTING_BAND = 4
 ROUTE_TIME_LIMIT = 3600
 ROUTE_SEED = 1
+# hold margin of the repair on extracted parasitics, smaller than the placed design's, since each buffer that it
+# adds must also be routed
+ROUTED_HOLD_MARGIN = 5
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 export CLOCK_ROOT_BUFFER CLOCK_BUFFERS REGISTER_FILE_LEAD REGISTER_FILE_LEAD_TOLERANCE REGISTER_FILE_LEAD_FAST
-export HOLD_MARGIN ROUTING_ADJUSTMENT KEEPOUT_ROUTING_BAND ROUTE_TIME_LIMIT ROUTE_SEED FILL_CELLS
+export HOLD_MARGIN ROUTING_ADJUSTMENT KEEPOUT_ROUTING_BAND ROUTE_TIME_LIMIT ROUTE_SEED ROUTED_HOLD_MARGIN FILL_CELLS
 
 VIEWS_DIR = $(BUILD_DIR)/views
 
@@ -147,7 +150,7 @@ $(BUILD_DIR)/5_1_global_route.odb: $(FLOW_STAMPS)/global_route.md5
 
 # detailed route and fill
 $(FLOW_STAMPS)/route.md5: $(BUILD_DIR)/5_1_global_route.odb FORCE
-	$(call flow_stamp,$(BUILD_DIR)/5_1_global_route.def flow/detailed_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,detailed_route) $(call FLOW_HOOK,wiring),$(ROUTE_TIME_LIMIT) $(ROUTE_SEED) $(FILL_CELLS))
+	$(call flow_stamp,$(BUILD_DIR)/5_1_global_route.def flow/detailed_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,detailed_route) $(call FLOW_HOOK,wiring),$(ROUTE_TIME_LIMIT) $(ROUTE_SEED) $(SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(FILL_CELLS))
 
 $(BUILD_DIR)/6_final.odb: $(FLOW_STAMPS)/route.md5
 	$(LAYOUT_RUN) flow/detailed_route.tcl > $(FLOW_LOGS)/detailed_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/detailed_route.log; exit 1; }

@@ -14,7 +14,12 @@ if {$stage eq "6_final"} {
 
   # extraction refuses a layout with open nets; the timing is then on placement estimates and says so
   set extraction_refused [catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]
-  if {$extraction_refused} {
+  if {!$extraction_refused} {
+    # read back for both corners, since the extraction's own annotation left the fast corner's clock
+    # arrivals at about half of what the written parasitics give
+    write_spef $build/$stage.spef
+    read_spef $build/$stage.spef
+  } else {
     puts "report: extraction refused ($message), timing on placement estimates"
     estimate_parasitics -placement
   }
