@@ -28,3 +28,88 @@ sdc = ["constraints/mokolo_scl.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mokolo_scl.sdc"]
+
+# fields that the write interface fixes: 16-byte beats, incremental bursts of at most 16 beats, normal
+# bufferable writes, and IDs that carry only the plane
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awsize",
+         "m_axi_awburst", "m_axi_awcache", "m_axi_awprot", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]",
+         "m_axi_awlen[7]", "m_axi_awid[2]", "m_axi_awid[3]"]
+reason = "the write interface's fixed fields: 16-byte aligned beats, INCR bursts of at most 16 beats, cache 3, protection 0, plane IDs 0 to 2"
+
+# each 16-bit lane of a beat carries a 10-bit sample
+[[allow]]
+what = "constant_output"
+names = ["m_axi_wdata[10]", "m_axi_wdata[11]", "m_axi_wdata[12]", "m_axi_wdata[13]", "m_axi_wdata[14]",
+         "m_axi_wdata[15]", "m_axi_wdata[26]", "m_axi_wdata[27]", "m_axi_wdata[28]", "m_axi_wdata[29]",
+         "m_axi_wdata[30]", "m_axi_wdata[31]", "m_axi_wdata[42]", "m_axi_wdata[43]", "m_axi_wdata[44]",
+         "m_axi_wdata[45]", "m_axi_wdata[46]", "m_axi_wdata[47]", "m_axi_wdata[58]", "m_axi_wdata[59]",
+         "m_axi_wdata[60]", "m_axi_wdata[61]", "m_axi_wdata[62]", "m_axi_wdata[63]", "m_axi_wdata[74]",
+         "m_axi_wdata[75]", "m_axi_wdata[76]", "m_axi_wdata[77]", "m_axi_wdata[78]", "m_axi_wdata[79]",
+         "m_axi_wdata[90]", "m_axi_wdata[91]", "m_axi_wdata[92]", "m_axi_wdata[93]", "m_axi_wdata[94]",
+         "m_axi_wdata[95]", "m_axi_wdata[106]", "m_axi_wdata[107]", "m_axi_wdata[108]", "m_axi_wdata[109]",
+         "m_axi_wdata[110]", "m_axi_wdata[111]", "m_axi_wdata[122]", "m_axi_wdata[123]", "m_axi_wdata[124]",
+         "m_axi_wdata[125]", "m_axi_wdata[126]", "m_axi_wdata[127]"]
+reason = "bits 15 to 10 of each 16-bit output lane are zero above the 10-bit sample"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]",
+         "s_axis_tdata[15]", "s_axis_tdata[26]", "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]",
+         "s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[42]", "s_axis_tdata[43]", "s_axis_tdata[44]",
+         "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[58]", "s_axis_tdata[59]",
+         "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]", "s_axis_tdata[74]",
+         "s_axis_tdata[75]", "s_axis_tdata[76]", "s_axis_tdata[77]", "s_axis_tdata[78]", "s_axis_tdata[79]",
+         "s_axis_tdata[90]", "s_axis_tdata[91]", "s_axis_tdata[92]", "s_axis_tdata[93]", "s_axis_tdata[94]",
+         "s_axis_tdata[95]", "s_axis_tdata[106]", "s_axis_tdata[107]", "s_axis_tdata[108]",
+         "s_axis_tdata[109]", "s_axis_tdata[110]", "s_axis_tdata[111]", "s_axis_tdata[122]",
+         "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]",
+         "s_axis_tdata[127]",
+         "s_axis_tlast"]
+reason = "bits 15 to 10 of each 16-bit input lane lie above the 10-bit sample, and tlast is not checked, since the superblock's size is fixed"
+
+# scan is stitched after the floorplan; the RTL has the ports with the chain outputs tied low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops and are stitched into chains after the floorplan"
+
+# crossings: each reset is asserted at once and released through two stages, carried into the other clock
+# domain through two more; the register ring reaches the core only through the two crossing FIFOs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset pin is asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.clear_grant", "u_cmd_fifo.clear_request", "u_cmd_fifo.rd_gray", "u_cmd_fifo.wr_gray",
+        "u_rsp_fifo.clear_grant", "u_rsp_fifo.clear_request", "u_rsp_fifo.rd_gray", "u_rsp_fifo.wr_gray"]
+reason = "Gray-coded pointers and the clear handshake of the two crossing FIFOs, each bit through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.storage"]
+reason = "a command word is read only once the synchronized write pointer shows it written, and held until read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rsp_fifo.storage"]
+reason = "a response word is read only once the synchronized write pointer shows it written, and held until read"
