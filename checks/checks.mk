@@ -48,14 +48,22 @@ run_failed = { echo "$(1): FAIL exit $$?, see $(2)"; exit 1; }
 CHECKS = xcheck reset-random scan-shift slvt utilization clock-skew equivalence layout-gate
 .PHONY: checks $(CHECKS)
 
-# every check runs, whatever the others give
+# every check runs, whatever the others give. A check that fails while the pending list has a row for it
+# (own:NAME, with the figure and reason) is counted as pending: it still runs and prints its FAIL,
+# and a row for a check that passes is itself a failure, so that no stale row stays.
+PENDING = signoff/pending
+
 checks:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; pending=0; \
 	for check in $(CHECKS); do \
-	  if $(MAKE) --no-print-directory -f checks/checks.mk $$check; then passed=$$((passed + 1)); \
+	  listed=$$(grep -c "^own:$$check " $(PENDING)); \
+	  if $(MAKE) --no-print-directory -f checks/checks.mk $$check; then \
+	    if [ $$listed -gt 0 ]; then echo "$$check: FAIL passes, but $(PENDING) still lists it"; failed=$$((failed + 1)); \
+	    else passed=$$((passed + 1)); fi; \
+	  elif [ $$listed -gt 0 ]; then echo "$$check: pending, as $(PENDING) lists it"; pending=$$((pending + 1)); \
 	  else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$pending pending, $$failed failed"; \
 	test $$failed -eq 0
 
 # kit cell models for the netlists
