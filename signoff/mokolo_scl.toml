@@ -113,3 +113,11 @@ reason = "a command word is read only once the synchronized write pointer shows 
 scheme = "qualified"
 from = ["u_rsp_fifo.storage"]
 reason = "a response word is read only once the synchronized write pointer shows it written, and held until read"
+
+# the clear pins of the reset synchronizers pass an assertion straight on, so the search finds each reset pin
+# at every register of its domain, and at the carried reset's synchronizer in the other one
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset assertion: each reset pin clears its synchronizer at once and through it the registers of its domain, and the release reaches them only through the synchronizer's two stages"
