@@ -194,3 +194,7 @@ $(VIEWS_DIR)/mokolo_scl.gds: $(BUILD_DIR)/6_final.gds
 # the small picture that the README shows, committed, from the placed design
 doc/layout.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.2 $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_doc.log 2>&1
+
+# the routed design's picture, committed
+doc/routed.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.2 $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1

@@ -19,7 +19,12 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 9   placement (CI)       2            +6.2       0         -7.7        not routed   n/a    16,220      this table
 10  mutants              2            n/a        n/a       n/a         n/a          n/a    n/a         ``003-first-mutants.rst``
 11  mutants              2            n/a        n/a       n/a         n/a          n/a    n/a         ``003-first-mutants.rst``
+12  detailed route       2            n/a        n/a       n/a         2,934 edges  3+6    16,220      ``005-routing-closure.rst``
+13  routed repair        2            +6.6       0         +9.9        2,934 edges  0+1    16,220      ``005-routing-closure.rst``
+14  whole sign-off       2            +4.4       0         +9.8        n/a          2      16,220      ``006-first-whole-signoff.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
-nets. Run 9 is the flow through placement in a fresh checkout of commit 063d5b3.
+nets. Run 9 is the flow through placement in a fresh checkout of commit 063d5b3. From run 12 the DRC column
+gives router markers and wiring faults (markers + faults), and for run 14 the sign-off deck's markers; runs 12
+and 13 are the flow of commit 5b8f524 and run 14 its sign-off.
