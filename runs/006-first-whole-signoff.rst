@@ -66,4 +66,5 @@ Port buffer. ``rst_n``'s net has the reset type, and the flow's loop that buffer
 
 DRC. Both markers are at the left edge of an OR2x2 cell beside a fill cell. They were not diagnosed further.
 
-Not done in this run: the record of the figures (``--record``), which needs a run of its own.
+The record of the figures was made afterwards by a run of the checks that give them with ``--record``, which
+wrote ``runs/signoff.csv`` with the same values.

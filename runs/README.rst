@@ -28,3 +28,7 @@ Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no
 nets. Run 9 is the flow through placement in a fresh checkout of commit 063d5b3. From run 12 the DRC column
 gives router markers and wiring faults (markers + faults), and for run 14 the sign-off deck's markers; runs 12
 and 13 are the flow of commit 5b8f524 and run 14 its sign-off.
+
+``signoff.csv`` holds the main figures that the sign-off command's record check compares a run with. It is
+written by that command (``signoff run signoff/mokolo_scl.toml --only design,bench,size,placement,routing,power,slack
+--record``), here from the routed design of commit 5b8f524, and is committed as written.
