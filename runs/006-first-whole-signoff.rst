@@ -52,8 +52,9 @@ southern row, 45 mV in the northern one, VDD about 60 mV in both), while the cor
 each of ``rclk`` and ``wclk``, 7.4 mW a bank at 1.36 GHz), to which the specification's estimates of 1.1 mW a
 bank and 0.6 mW a context SRAM are added. That current rises through the macro grid to a top mesh of 1.6 um
 straps every 21.6 um on M8 and M9, and reaches bumps 45 um apart on each rail, the VSS ones above the southern
-row. A scratch flow with the top mesh at 10.8 um was made but its route left five markers, and its IR run was
-not finished.
+row. A scratch flow with the top mesh at 10.8 um, which also had the ``rst_n`` buffer and more fast lead, left
+five router markers, so it was not taken further; sign-off's IR check on it read 6.25% (43.7 mV) on VDD and
+6.80% (47.6 mV) on VSS, still at the edge rows. A denser mesh alone does not reach 3% at this power.
 
 Clock slew. One register of the vertical weighting stage, ``u_vweight/g_walker[1].saved[27]``, was placed east
 of the keep-out, 40 um from the other ten sinks of its leaf buffer, and its clock wire goes round the keep-out.
