@@ -58,9 +58,10 @@ five router markers, so it was not taken further; sign-off's IR check on it read
 
 Clock slew. One register of the vertical weighting stage, ``u_vweight/g_walker[1].saved[27]``, was placed east
 of the keep-out, 40 um from the other ten sinks of its leaf buffer, and its clock wire goes round the keep-out.
-Buffering long clock nets after the tree (OpenROAD's ``repair_clock_nets``) was tried in the scratch flow: with
-its default bound of 174 um it buffered nothing, so the bound must be set near 30 um or the register kept
-near its leaf.
+Buffering long clock nets after the tree (OpenROAD's ``repair_clock_nets``) was tried in scratch flows: with its
+default bound of 174 um it buffered nothing, and with a bound of 30 um it buffered the trunk too and threw the
+register file lead out to 23.6 to 250.4 ps at the slow corner. Keeping the register near its leaf, or
+buffering that one leaf net, is left for the next round.
 
 Port buffer. ``rst_n``'s net has the reset type, and the flow's loop that buffers the ports that
 ``buffer_ports`` leaves out only takes signal nets.
