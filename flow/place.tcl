@@ -43,8 +43,20 @@ foreach blockage $corridor {
 write_db $build/3_1_global.odb
 write_def $build/3_1_global.def
 
-# a buffer on every port; buffer_ports leaves out inputs under case analysis and the resets, which get one by
-# hand, kept through repair
+# a buffer of its own on every port that switches, clocks aside, kept through repair. buffer_ports leaves out
+# inputs under case analysis and ports that the timed placement has already buffered, and repair would take
+# such an unmarked buffer away again (rst_n then met its synchronizer directly), so every one is marked.
+proc port_buffer {port} {
+  set pins [[$port getNet] getITerms]
+  if {[llength $pins] == 1} {
+    set inst [[lindex $pins 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
 buffer_ports
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -52,17 +64,21 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+set buffered_ports {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  set loads [$net getITerms]
-  if {[$net getSigType] in {POWER GROUND} || [llength $loads] == 0 || [$port getName] in $clock_ports} {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0 || [$port getName] in $clock_ports} {
     continue
   }
-  set first [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} {
-    continue
+  if {[port_buffer $port] eq ""} {
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer
   }
-  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer]
+  set buffer [port_buffer $port]
+  if {$buffer eq ""} {
+    error "place: no buffer of its own on port [$port getName]"
+  }
+  $buffer setDoNotTouch 1
+  lappend buffered_ports $port
 }
 
 # repair at both corners, with the register files' derate from the constraints
@@ -71,6 +87,17 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
+
+# every port kept its buffer
+set unbuffered {}
+foreach port $buffered_ports {
+  if {[port_buffer $port] eq ""} {
+    lappend unbuffered [$port getName]
+  }
+}
+if {[llength $unbuffered] > 0} {
+  error "place: [llength $unbuffered] ports lost their own buffer in repair: $unbuffered"
+}
 
 write_db $build/3_place.odb
 write_def $build/3_place.def
