@@ -9,6 +9,40 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set route_options {}
 stage_hook detailed_route
 
+# OR2x2 and OR2x4 (pin B) and BUFx4f (pin A) have a short M1 arm on their input pin over a V0 cut that the LEF
+# leaves out. At every other site the cut lies on an M1 track, and the router can then run M1 along that track
+# across the arm, which leaves M1 wider than the cut both ways (the kit's rule V0.M1.AUX.3). Such cells are
+# mirrored in place, which puts the cut between two tracks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M1]] getGridPatternX 0] track_origin - track_step
+set mirrored 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^OR2x[24]_} $master]} {
+    set cut [expr {round(0.063 * $dbu)}]
+  } elseif {[string match BUFx4f_* $master]} {
+    set cut [expr {round(0.081 * $dbu)}]
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  set origin [list [$box xMin] [$box yMin]]
+  set orient [$inst getOrient]
+  if {$orient in {R0 MX}} {
+    set x [expr {[$box xMin] + $cut}]
+  } else {
+    set x [expr {[$box xMax] - $cut}]
+  }
+  if {($x - $track_origin) % $track_step == 0} {
+    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+    $inst setLocation {*}$origin
+    incr mirrored
+  }
+}
+check_placement
+puts "route: $mirrored cells mirrored"
+
 # route; a run that has not closed by the time limit stops with its violations
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 detailed_route -output_drc $build/reports/5_route_drc_router.rpt -bottom_routing_layer $bottom \
