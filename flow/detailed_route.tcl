@@ -63,6 +63,249 @@ repair_routed $::env(SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
 # again closes (4 markers and 5 wiring faults to none and 1 on the layout of commit f518e5b)
 mend_route
 
+# rings of wire: the router leaves a few, and finish_route keeps those closed by a pin or by wire that touches
+# (one of 1.6 um beside a register file's pin column, one of 0.2 um through the arms of a driver's pin). Each
+# net that the check of the wiring finds in a ring loses the shortest segment of each of its rings, with any
+# wire that then led nowhere else, and the rest of its wire is written back piece by piece, as DEF has it.
+proc open_rings {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set pieces {}
+  set point ""
+  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+      set type [$decoder getWireType]
+      set rule ""
+      set point ""
+    } elseif {$code == $::odb::dbWireDecoder_RULE} {
+      set rule [$decoder getRule]
+    } elseif {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$code == $::odb::dbWireDecoder_POINT} {
+        set next [$decoder getPoint]
+      } else {
+        set next [$decoder getPoint_ext]
+      }
+      if {$point ne ""} {
+        lappend pieces [list segment $layer $type $rule $point $next]
+      }
+      set point $next
+    } elseif {$code == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set point [lrange $point 0 1]
+      lappend pieces [list via $layer $type $rule $point $via]
+      if {[[$via getBottomLayer] getName] eq [$layer getName]} {
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$via getBottomLayer]
+      }
+    } elseif {$code == $::odb::dbWireDecoder_RECT} {
+      lappend pieces [list patch $layer $type $rule [lrange $point 0 1] [$decoder getRect]]
+    } elseif {$code == $::odb::dbWireDecoder_VIA} {
+      puts "route: [$net getName] has a via of the block's own, and its rings are left"
+      return 0
+    }
+  }
+
+  # segments and vias join nodes, each a layer and a point
+  set ends [dict create]
+  set lengths [dict create]
+  set nodes [dict create]
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    lassign [lindex $pieces $index] kind layer type rule from to
+    if {$kind eq "segment"} {
+      set pair [list "[$layer getName] [lrange $from 0 1]" "[$layer getName] [lrange $to 0 1]"]
+      dict set lengths $index [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    } elseif {$kind eq "via"} {
+      set pair [list "[[$to getBottomLayer] getName] $from" "[[$to getTopLayer] getName] $from"]
+    } else {
+      continue
+    }
+    if {[lindex $pair 0] ne [lindex $pair 1]} {
+      dict set ends $index $pair
+      foreach node $pair {
+        dict lappend nodes [lindex $node 0] [lrange $node 1 2]
+      }
+    }
+  }
+
+  # a pin's shapes join what touches them, and a node inside a segment of its layer touches it; a segment
+  # touched other than at its ends is never the one removed
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] "pin [$iterm getId]"]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          "port [$bterm getName]"]
+      }
+    }
+  }
+  set kept {}
+  dict for {index pair} $ends {
+    lassign $pair from to
+    lassign $from layer x1 y1
+    lassign $to - x2 y2
+    foreach shape $shapes {
+      lassign $shape shape_layer left bottom right top terminal
+      if {$shape_layer ne $layer || max($x1, $x2) < $left || min($x1, $x2) > $right || max($y1, $y2) < $bottom
+          || min($y1, $y2) > $top} continue
+      set inside 0
+      foreach node $pair {
+        lassign $node node_layer x y
+        if {$node_layer eq $layer && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+          dict set ends "touch $node $terminal" [list $node $terminal]
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        dict set ends "touch $index $terminal" [list $from $terminal]
+        lappend kept $index
+      }
+    }
+    if {![dict exists $lengths $index]} continue
+    foreach point [lsort -unique [dict get $nodes $layer]] {
+      lassign $point x y
+      if {($x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2))
+          || ($y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2))} {
+        dict set ends "touch $index $x $y" [list "$layer $x $y" $from]
+        lappend kept $index
+      }
+    }
+  }
+
+  set removed {}
+  while {1} {
+    # an edge whose ends are already joined closes a ring
+    set parent [dict create]
+    set closing ""
+    dict for {index pair} $ends {
+      set roots {}
+      foreach node $pair {
+        while {[dict exists $parent $node]} {
+          set node [dict get $parent $node]
+        }
+        lappend roots $node
+      }
+      if {[lindex $roots 0] eq [lindex $roots 1]} {
+        set closing $index
+        break
+      }
+      dict set parent {*}$roots
+    }
+    if {$closing eq ""} break
+
+    # the rest of the ring is the shortest way back between the ends of that edge
+    set touching [dict create]
+    dict for {index pair} $ends {
+      foreach node $pair {
+        dict lappend touching $node $index
+      }
+    }
+    lassign [dict get $ends $closing] start goal
+    set came [dict create $start {}]
+    set queue [list $start]
+    while {![dict exists $came $goal]} {
+      set queue [lassign $queue node]
+      foreach index [dict get $touching $node] {
+        if {$index eq $closing} continue
+        foreach other [dict get $ends $index] {
+          if {![dict exists $came $other]} {
+            dict set came $other [list $node $index]
+            lappend queue $other
+          }
+        }
+      }
+    }
+    set ring [list $closing]
+    for {set node $goal} {$node ne $start} {} {
+      lassign [dict get $came $node] node index
+      lappend ring $index
+    }
+
+    # the shortest segment goes, or one of two vias on one spot
+    set victim ""
+    foreach index $ring {
+      if {[dict exists $lengths $index] && $index ni $kept
+          && ($victim eq "" || [dict get $lengths $index] < [dict get $lengths $victim])} {
+        set victim $index
+      }
+    }
+    if {$victim eq ""} {
+      foreach index $ring {
+        if {[string is integer $index] && ![dict exists $lengths $index]} {
+          set victim $index
+        }
+      }
+    }
+    if {$victim eq ""} {
+      puts "route: a ring of [$net getName] has no piece that can be removed"
+      return 0
+    }
+    set loose [dict get $ends $victim]
+    dict unset ends $victim
+    lappend removed $victim
+    while {[llength $loose]} {
+      set loose [lassign $loose node]
+      set left {}
+      dict for {index pair} $ends {
+        if {$node in $pair} {
+          lappend left $index
+        }
+      }
+      set index [lindex $left 0]
+      if {[llength $left] != 1 || ![string is integer $index] || $index in $kept} continue
+      foreach other [dict get $ends $index] {
+        if {$other ne $node} {
+          lappend loose $other
+        }
+      }
+      dict unset ends $index
+      lappend removed $index
+    }
+  }
+  if {![llength $removed]} {
+    return 0
+  }
+
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [$net getWire]
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    if {$index in $removed} continue
+    lassign [lindex $pieces $index] kind layer type rule from to
+    if {$rule ne ""} {
+      $encoder newPath $layer $type $rule
+    } else {
+      $encoder newPath $layer $type
+    }
+    $encoder addPoint {*}$from
+    switch $kind {
+      segment { $encoder addPoint {*}$to }
+      via { $encoder addTechVia $to }
+      patch { $encoder addRect {*}$to }
+    }
+  }
+  $encoder end
+  return [llength $removed]
+}
+
+if {[info procs wiring_faults] eq ""} {
+  error "route: no check of the wiring for this layout tool"
+}
+set ringed {}
+foreach fault [wiring_faults] {
+  lassign $fault kind name
+  if {$kind eq "Loop" && $name ni $ringed} {
+    lappend ringed $name
+    puts "route: rings of $name opened, [open_rings [$block findNet $name]] pieces of wire removed"
+  }
+}
+
 # markers left by the router, each as {nets x y}
 proc route_markers {} {
   set build $::build
@@ -84,10 +327,6 @@ proc route_markers {} {
     error "route: [regexp -all {violation type} $text] markers in the router's report, [llength $markers] read"
   }
   return $markers
-}
-
-if {[info procs wiring_faults] eq ""} {
-  error "route: no check of the wiring for this layout tool"
 }
 
 # what is left is listed and the stage goes on, so that the final database and sign-off show it; the final
