@@ -112,8 +112,19 @@ for {set chain 0} {$chain < 15} {incr chain} {
     $si connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  $tail disconnect
-  $tail connect $net
+  # the chain's end is the scan output's port buffer, kept from repair by dont-touch, which is lifted while the
+  # wire is changed
+  if {[string match *dbITerm $tail]} {
+    set port_buffer [$tail getInst]
+    set held [$port_buffer isDoNotTouch]
+    $port_buffer setDoNotTouch 0
+    $tail disconnect
+    $tail connect $net
+    $port_buffer setDoNotTouch $held
+  } else {
+    $tail disconnect
+    $tail connect $net
+  }
   lappend lengths [llength $order]
 }
 
