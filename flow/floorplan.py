@@ -91,10 +91,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--units", required=True, help="cell count and area by unit from synthesis")
     parser.add_argument("--macro-area", type=float, default=BANKS * BANK_W * BANK_H + CONTEXTS * CTX_W * CTX_H)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the frozen core size in um, in place of the one that the utilization gives")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    # outline
+    # outline, from the starting utilization until the RTL is frozen, then the frozen one
     cell_area = read_cell_area(args.units)
     area = cell_area + args.macro_area
     core_area = area / UTILIZATION
@@ -103,6 +105,8 @@ def main():
         core_h = snap(core_area / core_w, ROW_H)
         taps = (core_h / ROW_H) * (core_w / TAP_STEP + 2)
         core_area = (area + taps * TAP_AREA) / UTILIZATION
+    if args.core:
+        core_w, core_h = snap(args.core[0], SITE_W), snap(args.core[1], ROW_H)
     if core_w < PAIRS * PAIR_W + 2 * SITE_W:
         sys.exit(f"floorplan: core width {core_w:.2f} um cannot hold a bank row of {PAIRS * PAIR_W:.2f} um")
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_w, CORE_MARGIN + core_h)

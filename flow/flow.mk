@@ -58,14 +58,16 @@ $(BUILD_DIR)/1_synth.v: $(FLOW_STAMPS)/synth.md5
 	$(SYNTH_RUN) > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
 	@cat $(BUILD_DIR)/1_synth_units.txt
 
-# floorplan: outline, macros, keep-out, taps, pins and scan flops
+# floorplan: outline, macros, keep-out, taps, pins and scan flops. The core is the one of the RTL freeze
+# (commit 9e5aa11), which 62% utilization gave then; a later netlist keeps it
+FROZEN_CORE = 249.804 192.24
 $(FLOW_STAMPS)/floorplan.md5: $(BUILD_DIR)/1_synth.v FORCE
-	$(call flow_stamp,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth_units.txt flow/floorplan.py flow/floorplan.tcl $(FLOW_SETUP) $(call FLOW_HOOK,floorplan),)
+	$(call flow_stamp,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth_units.txt flow/floorplan.py flow/floorplan.tcl $(FLOW_SETUP) $(call FLOW_HOOK,floorplan),$(FROZEN_CORE))
 
 $(BUILD_DIR)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan.md5
 	@mkdir -p $(FLOW_LOGS)
 	python3 flow/floorplan.py --netlist $(BUILD_DIR)/1_synth.v --units $(BUILD_DIR)/1_synth_units.txt \
-	  --output $(BUILD_DIR)/floorplan_places.tcl
+	  --core $(FROZEN_CORE) --output $(BUILD_DIR)/floorplan_places.tcl
 	$(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_LOGS)/floorplan.log 2>&1 || { tail -20 $(FLOW_LOGS)/floorplan.log; exit 1; }
 
 # power grid
