@@ -220,26 +220,39 @@ proc tree_source {leaf} {
   return [$inst getName]
 }
 
+# the level of a buffer that the tree builder added (leaf, or the number in its name), or "" for any other cell
+proc tree_level {inst} {
+  if {[regexp {^clkbuf_(leaf|\d+)_} [$inst getName] -> level]} {
+    return $level
+  }
+  return ""
+}
+
 # a clock sink whose leaf buffer lies across the keep-out gets a wire round it that breaks the slew limit;
 # it is moved to the nearest leaf buffer on its own side that hangs from the same gate or port, where that
-# is nearer than its own leaf
+# is nearer than its own leaf. A buffer of the tree whose driver lies across the keep-out is moved the same
+# way, to the nearest buffer of the driver's level and tree on its side (the layout of commit d3ad20d had two
+# leaf buffers of a gate of update port 1 at 88.8 ps of slew at the typical corner, on a wire round the
+# keep-out from a buffer of the level above on its far side).
 proc move_sinks_off_keepout {keepout buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set box [lmap value $keepout { expr {round($value * $dbu)} }]
-  set leaves {}
+  set drivers {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-      lappend leaves $inst
+    if {[tree_level $inst] ne ""} {
+      lappend drivers $inst
     }
   }
   set sources [dict create]
-  foreach leaf $leaves {
-    dict set sources $leaf [tree_source $leaf]
+  set levels [dict create]
+  foreach driver $drivers {
+    dict set sources $driver [tree_source $driver]
+    dict set levels $driver [tree_level $driver]
   }
   set moved 0
   set far {}
-  foreach leaf $leaves {
+  foreach leaf $drivers {
     lassign [inst_centre $leaf] leaf_x leaf_y
     set net [output_net $leaf]
     foreach term [$net getITerms] {
@@ -248,8 +261,9 @@ proc move_sinks_off_keepout {keepout buffer} {
       if {![line_crosses_box $leaf_x $leaf_y $x $y $box]} continue
       set best ""
       set best_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      foreach other $leaves {
-        if {$other eq $leaf || [dict get $sources $other] ne [dict get $sources $leaf]} continue
+      foreach other $drivers {
+        if {$other eq $leaf || [dict get $sources $other] ne [dict get $sources $leaf]
+            || [dict get $levels $other] ne [dict get $levels $leaf]} continue
         lassign [inst_centre $other] other_x other_y
         if {[line_crosses_box $other_x $other_y $x $y $box]} continue
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
@@ -259,7 +273,11 @@ proc move_sinks_off_keepout {keepout buffer} {
         }
       }
       if {$best eq ""} {
-        lappend far [list $leaf $net $term]
+        if {[dict get $levels $leaf] eq "leaf"} {
+          lappend far [list $leaf $net $term]
+        } else {
+          puts "cts: [[$term getInst] getName] stays on [$leaf getName] across the keep-out"
+        }
         continue
       }
       set target [output_net $best]
@@ -270,7 +288,7 @@ proc move_sinks_off_keepout {keepout buffer} {
       incr moved
     }
   }
-  puts "cts: $moved clock sinks moved off leaves across the keep-out"
+  puts "cts: $moved clock sinks and tree buffers moved off drivers across the keep-out"
 
   # a sink with no nearer leaf of its own tree gets a buffer of its own beside its leaf, which drives the
   # wire round the keep-out alone

@@ -26,8 +26,8 @@ foreach pin $register_file_pins {
 }
 set slow_most [expr {$::env(REGISTER_FILE_LEAD) + $::env(REGISTER_FILE_LEAD_TOLERANCE)}]
 set slow_least [expr {$::env(REGISTER_FILE_LEAD) - $::env(REGISTER_FILE_LEAD_TOLERANCE)}]
-# routed and extracted wires read the fast lead up to 3.2 ps shorter than the placed estimate, so the tree
-# aims above the floor by a margin
+# routed and extracted wires read the fast lead up to 6.8 ps shorter than the placed estimate (layout of commit
+# d3ad20d), so the tree aims above the floor by a margin
 set fast_least [expr {$::env(REGISTER_FILE_LEAD_FAST) + $::env(REGISTER_FILE_LEAD_FAST_MARGIN)}]
 set best_outside 1e9
 set passes 4

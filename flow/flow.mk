@@ -106,10 +106,13 @@ CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 REGISTER_FILE_LEAD = 70
 # the slow range only keeps the correction from drifting, since setup into the macro pins is repaired and signed
-# off on its own; with the fast aim 6 ps above its floor, the pins on the shortest branches reach 95 ps
-REGISTER_FILE_LEAD_TOLERANCE = 25
+# off on its own. The fast aim stands 9 ps above its floor: aimed 6 ps above it on placed wires, the least fast
+# lead read 29.2 ps on the routed and extracted layout of commit d3ad20d, 6.8 ps under the aim. Raising the fast
+# aim by 3 ps took the pins on the shortest branches to 100.8 ps at the slow corner, so the slow range is 70
+# +- 35 ps rather than +- 25; its upper end costs only setup slack into the macro pins
+REGISTER_FILE_LEAD_TOLERANCE = 35
 REGISTER_FILE_LEAD_FAST = 30
-REGISTER_FILE_LEAD_FAST_MARGIN = 6
+REGISTER_FILE_LEAD_FAST_MARGIN = 9
 REGISTER_FILE_GATE = ICGx3_ASAP7_75t_R
 HOLD_MARGIN = 10
 
