@@ -43,6 +43,29 @@ foreach inst [$block getInsts] {
 check_placement
 puts "route: $mirrored cells mirrored"
 
+# nets that meet several pins of one register file: the router joins such a column of pins by one wire beside
+# the macro with a via on each pin's stub, 144 nm apart, and in runs 29 and 32 it brought the driver of 21 write
+# mask pins of bank 40 in between two of them, 48 nm from the next via, where it found more nets than tracks
+# (one V4 cut spacing marker that no later mending took away). They are routed first, so that they take their
+# tracks beside the macros before other nets do.
+set column_nets {}
+foreach net [$block getNets] {
+  set per_macro [dict create]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      dict incr per_macro [$inst getName]
+    }
+  }
+  if {[llength [lsearch -all -inline -integer -not [dict values $per_macro] 1]] > 0} {
+    lappend column_nets [$net getName]
+  }
+}
+puts "route: [llength $column_nets] nets meet several pins of one register file and are routed first"
+if {[llength $column_nets] > 0} {
+  lappend route_options -first_nets $column_nets
+}
+
 # route; a run that has not closed by the time limit stops with its violations
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 detailed_route -output_drc $build/reports/5_route_drc_router.rpt -bottom_routing_layer $bottom \
@@ -63,11 +86,9 @@ repair_routed $::env(SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
 # again closes (4 markers and 5 wiring faults to none and 1 on the layout of commit f518e5b)
 mend_route
 
-# rings of wire: the router leaves a few, and finish_route keeps those closed by a pin or by wire that touches
-# (one of 1.6 um beside a register file's pin column, one of 0.2 um through the arms of a driver's pin). Each
-# net that the check of the wiring finds in a ring loses the shortest segment of each of its rings, with any
-# wire that then led nowhere else, and the rest of its wire is written back piece by piece, as DEF has it.
-proc open_rings {net} {
+# a net's wire as a list of pieces, each {segment LAYER TYPE RULE FROM TO}, {via LAYER TYPE RULE POINT VIA} or
+# {patch LAYER TYPE RULE POINT RECT}; empty where the wire holds a via of the block's own
+proc wire_pieces {net} {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set pieces {}
@@ -102,9 +123,46 @@ proc open_rings {net} {
     } elseif {$code == $::odb::dbWireDecoder_RECT} {
       lappend pieces [list patch $layer $type $rule [lrange $point 0 1] [$decoder getRect]]
     } elseif {$code == $::odb::dbWireDecoder_VIA} {
-      puts "route: [$net getName] has a via of the block's own, and its rings are left"
-      return 0
+      return {}
     }
+  }
+
+  return $pieces
+}
+
+# the wire written back from its pieces, leaving out those whose index is listed
+proc write_pieces {net pieces removed} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [$net getWire]
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    if {$index in $removed} continue
+    lassign [lindex $pieces $index] kind layer type rule from to
+    if {$rule ne ""} {
+      $encoder newPath $layer $type $rule
+    } else {
+      $encoder newPath $layer $type
+    }
+    $encoder addPoint {*}$from
+    switch $kind {
+      segment { $encoder addPoint {*}$to }
+      via { $encoder addTechVia $to }
+      patch { $encoder addRect {*}$to }
+    }
+  }
+  $encoder end
+}
+
+# rings of wire and dead ends: the router leaves a few, and finish_route keeps rings closed by a pin or by wire
+# that touches (one of 1.6 um beside a register file's pin column, one of 0.2 um through the arms of a driver's
+# pin) and an end of wire that leads nowhere (one of M1 on the layout of commit d3ad20d). Each net that the check
+# of the wiring finds in a ring loses the shortest segment of each of its rings, with any wire that then led
+# nowhere else; a dead end loses the wire from the end that the check names back to the rest of the net. The
+# rest of the net's wire is written back piece by piece, as DEF has it.
+proc open_rings {net {dead_ends {}}} {
+  set pieces [wire_pieces $net]
+  if {![llength $pieces]} {
+    puts "route: [$net getName] has a via of the block's own, and its rings are left"
+    return 0
   }
 
   # segments and vias join nodes, each a layer and a point
@@ -269,43 +327,66 @@ proc open_rings {net} {
       lappend removed $index
     }
   }
+  # a dead end: the piece whose free end lies at the point that the check names goes, and each piece that is
+  # then free at that side, until wire meets more than one other piece, a pin or a port
+  set block [ord::get_db_block]
+  set near [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+  foreach point $dead_ends {
+    lassign [lmap value $point { expr {round($value * [$block getDbUnitsPerMicron])} }] end_x end_y
+    set free ""
+    while {1} {
+      set degree [dict create]
+      dict for {index pair} $ends {
+        foreach node $pair {
+          dict incr degree $node
+        }
+      }
+      set victim ""
+      dict for {index pair} $ends {
+        if {![string is integer $index] || $index in $kept} continue
+        foreach node $pair {
+          if {[dict get $degree $node] != 1} continue
+          lassign $node - x y
+          if {($free eq "" && abs($x - $end_x) <= $near && abs($y - $end_y) <= $near) || $node eq $free} {
+            set victim $index
+            set free [lindex [lsearch -all -inline -not -exact $pair $node] 0]
+            break
+          }
+        }
+        if {$victim ne ""} break
+      }
+      if {$victim eq ""} break
+      dict unset ends $victim
+      lappend removed $victim
+      if {$free eq "" || [dict get $degree $free] != 2} break
+    }
+  }
+
   if {![llength $removed]} {
     return 0
   }
 
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [$net getWire]
-  for {set index 0} {$index < [llength $pieces]} {incr index} {
-    if {$index in $removed} continue
-    lassign [lindex $pieces $index] kind layer type rule from to
-    if {$rule ne ""} {
-      $encoder newPath $layer $type $rule
-    } else {
-      $encoder newPath $layer $type
-    }
-    $encoder addPoint {*}$from
-    switch $kind {
-      segment { $encoder addPoint {*}$to }
-      via { $encoder addTechVia $to }
-      patch { $encoder addRect {*}$to }
+  # a patch of metal goes with the last piece that met it
+  set held [dict create]
+  dict for {index pair} $ends {
+    foreach node $pair {
+      dict set held $node 1
     }
   }
-  $encoder end
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    lassign [lindex $pieces $index] kind layer - - point
+    if {$kind eq "patch" && ![dict exists $held "[$layer getName] $point"]} {
+      lappend removed $index
+    }
+  }
+
+  write_pieces $net $pieces $removed
   return [llength $removed]
 }
 
 if {[info procs wiring_faults] eq ""} {
   error "route: no check of the wiring for this layout tool"
 }
-set ringed {}
-foreach fault [wiring_faults] {
-  lassign $fault kind name
-  if {$kind eq "Loop" && $name ni $ringed} {
-    lappend ringed $name
-    puts "route: rings of $name opened, [open_rings [$block findNet $name]] pieces of wire removed"
-  }
-}
-
 # markers left by the router, each as {nets x y}
 proc route_markers {} {
   set build $::build
@@ -327,6 +408,37 @@ proc route_markers {} {
     error "route: [regexp -all {violation type} $text] markers in the router's report, [llength $markers] read"
   }
   return $markers
+}
+
+# each net with a ring or a dead end is mended in a trial, which is kept only where the check of the wiring
+# then finds fewer faults on that net and none of another kind
+set broken [dict create]
+foreach fault [wiring_faults] {
+  lassign $fault kind name x y
+  if {$kind in {Loop DeadEnd}} {
+    dict lappend broken $name [list $kind $x $y]
+  }
+}
+dict for {name faults} $broken {
+  set dead_ends [lmap fault $faults { if {[lindex $fault 0] ne "DeadEnd"} continue; lrange $fault 1 2 }]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {/ \\/ [ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "route: no net $name in the database"
+  }
+  begin_trial
+  set removed [open_rings $net $dead_ends]
+  set after [lsearch -all -inline -index 1 -exact [wiring_faults] $name]
+  if {$removed > 0 && [llength $after] < [llength $faults]
+      && [llength [lsearch -all -inline -not -index 0 -regexp $after {^(Loop|DeadEnd)$}]] == 0} {
+    end_trial -keep
+    puts "route: $name mended, $removed pieces of wire removed, [llength $faults] faults to [llength $after]"
+  } else {
+    end_trial -undo
+    puts "route: $name left as routed ([llength $faults] faults, [llength $after] after $removed pieces removed)"
+  }
 }
 
 # what is left is listed and the stage goes on, so that the final database and sign-off show it; the final
