@@ -25,6 +25,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock nets that feed buffers of the tree, behind the root or a clock gate, run up to 225 um on the clock layers,
+# and on the layout of commit d3ad20d and its successor the inputs of buffers behind the gates of the update
+# ports read up to 88.8 ps of slew at the typical corner against the limit of 60 ps. Those nets are kept three
+# times the layer's spacing from other wires, which takes most of the coupling off them; the nets into registers
+# keep the default. The router draws them at the default width whatever the rule asks (every wire of such a net
+# is tapered in the routed DEF), so the rule gives only the spacing. At twice the spacing the worst such input
+# read 60.4 ps.
+lassign [split $::env(CLOCK_LAYERS) -] clock_bottom clock_top
+create_ndr -name clock_trunk -spacing "$clock_bottom:$clock_top *3"
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set feeds_tree 0
+  set driven 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driven 1
+    } elseif {[string match clkbuf_* [[$term getInst] getName]]} {
+      set feeds_tree 1
+    }
+  }
+  if {$feeds_tree && ($driven || [llength [$net getBTerms]] > 0)} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "global route: $trunks clock nets into buffers of the tree at three times the spacing"
+
 # capacity kept back for detailed routing
 foreach {layers share} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $share
