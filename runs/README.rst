@@ -36,6 +36,11 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 26  ECO round            2            +3.0       0         +9.5        n/a          n/a    16,231      ``009-eco-trial-round.rst``
 27  detailed route       2            n/a        n/a       n/a         4,493 edges  4+1    16,231      ``011-gated-whole-signoff.rst``
 28  whole sign-off, ECO  2            +3.5       0         +9.6        n/a          1      16,231      ``009-eco-trial-round.rst``
+29  routed repair        2            +1.0       0         +9.9        3,954 edges  1+0    16,231      ``012-frozen-core-closure.rst``
+30  routed repair        2            +7.5       0         +9.7        5,154 edges  0+0    16,231      ``012-frozen-core-closure.rst``
+31  routed repair        2            +2.6       0         +7.4        4,618 edges  0+0    16,231      ``012-frozen-core-closure.rst``
+32  routed repair        2            +1.3       0         +9.8        5,298 edges  1+0    16,231      ``012-frozen-core-closure.rst``
+33  routed repair        2            +0.8       0         +9.8        5,298 edges  0+0    16,231      ``012-frozen-core-closure.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
@@ -45,7 +50,8 @@ are the flow of commit 5b8f524 and run 14 its sign-off. Runs 16 to 22 are the ga
 the flow of commit d3ad20d (run 24), with slacks on the flow's own extraction where it was not refused. Runs 23 and
 26 are ECO rounds at 709.2 ps on sign-off's extraction, of run 14's base and of run 24's. Run 27 is the
 frozen-core floorplan of commit 1cd634c, whose extraction was refused. Run 28 is the whole sign-off of round 1 at
-709.2 ps. Run 15 is the flow of commit 28002c1 with four M5 straps of
+709.2 ps. Runs 29 to 33 are the frozen-core floorplan again with the closure changes, slacks from the flow's own
+extraction; run 33 is the flow of commit 9ee0c9d. Run 15 is the flow of commit 28002c1 with four M5 straps of
 each net over every macro, which did not stay in the flow, on the RTL with the register file clock gates, built
 with a register file lead tolerance of 40 ps. Its slacks are on
 placement estimates, since extraction refused the layout with its short.
