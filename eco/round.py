@@ -188,14 +188,23 @@ def main():
                 break
             except RoundFailed:
                 named = set(open(faults).read().split()) if os.path.exists(faults) else set()
-                dropped = {option.instance for option in chosen if not plan.is_swap(option)} & named
-                if not dropped or attempt == 3:
+                routed = {option.instance for option in chosen if not plan.is_swap(option)}
+                dropped = routed & named
+                if attempt == 3 or not routed:
                     raise
+                if dropped:
+                    print(f"eco round {number}: the route could not finish the nets of {', '.join(sorted(dropped))}; "
+                          "planned again without them")
+                else:
+                    # the route broke nets that the round did not give it (on the base of commit 9ee0c9d, 96 opens
+                    # on port nets beside 23 rerouted nets), so the next plan takes changes of threshold alone,
+                    # which keep every wire
+                    dropped = {option.instance for option in options if not plan.is_swap(option)}
+                    print(f"eco round {number}: the route broke nets that it was not given; planned again with "
+                          "changes of threshold alone")
                 refused |= dropped
                 with open(refused_here, "a") as out:
                     out.write("\n".join(sorted(dropped)) + "\n")
-                print(f"eco round {number}: the route could not finish the nets of {', '.join(sorted(dropped))}; "
-                      "planned again without them")
         own = read_summary(os.path.join(round_dir, "own.txt"))
 
         # timing on the extraction as sign-off makes it, which the next round reads too
