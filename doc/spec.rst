@@ -492,5 +492,15 @@ register endpoints are update port read registers fed from the banks. One ECO ro
 closed them. A margin in the base would spend area and SLVT cells on every path within 26 ps of the period, for
 a repair that the revision makes with a few dozen cells. The base keeps its SLVT share near 17% (at most 32%),
 which leaves the revision room for its swaps, and the revision's rounds swap threshold in place, which needs no
-free sites. The register file clock gates are part of the frozen tree, so an enable path that missed at 709.2 ps
+free sites.
+
+The base of the release (flow of commit 9ee0c9d, on the frozen core) misses 709.2 ps by 22.5 ps at 67 endpoints
+of ``clk`` (TNS -482.4 ps), with 769 distinct instances on the failing paths, 0.63% of its 121,186 placed
+instances (``make -f checks/checks.mk timing-profile PERIOD=709.2`` on sign-off's parasitics). One round of 87
+threshold changes leaves 12.8 ps at 9 endpoints, the worst a path from the core reset synchronizer to
+``m_axi_wvalid`` whose cells are already SLVT, against the output budget of 354.6 ps. That path needs a resize
+or a buffer change, which the revision's routes do not yet carry (``eco/README.rst``); a setup margin in the
+base on the paths into the output ports would have repaired it there, and is not in the flow.
+
+The register file clock gates are part of the frozen tree, so an enable path that missed at 709.2 ps
 could be repaired only ahead of the gate.

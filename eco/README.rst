@@ -69,9 +69,11 @@ A round
    up to three routes. Fill goes back in, and the round's database, DEF and netlist are written, then its own
    extraction. A route that leaves more router markers or wiring faults than the start had fails, and the driver
    plans again without the resizes and buffers on the faulty nets (``refused.txt``, which later rounds read).
-   No resize or buffer has yet been routed clean on the base (record "ECO trial round at 1.41 GHz"), so in
-   practice a round closes with changes of threshold alone, and a plan with resizes or buffers costs a layout
-   session more.
+   Where the faults lie only on nets that the round did not give the router, the next plan takes changes of
+   threshold alone, which keep every wire: on the base of commit 9ee0c9d the route of 23 nets left 96 opens on
+   port nets in two attempts. No resize or buffer has yet been routed clean on the base (record "ECO trial round
+   at 1.41 GHz"), so in practice a round closes with changes of threshold alone, and a plan with resizes or
+   buffers costs a layout session or two more.
 5. The round is extracted as sign-off extracts it and timed again (``timing.tcl``), and ``summary.txt`` gives
    the slack before and after, the instances touched and the SLVT share.
 
