@@ -142,7 +142,7 @@ final: $(BUILD_DIR)/reports/6_final_summary.txt $(BUILD_DIR)/6_final.png
 gds: $(BUILD_DIR)/6_final.gds
 views: $(VIEWS_DIR)/mokolo_scl.v $(VIEWS_DIR)/mokolo_scl.spef $(VIEWS_DIR)/mokolo_scl_func.sdc \
   $(VIEWS_DIR)/mokolo_scl_shift.sdc $(VIEWS_DIR)/mokolo_scl.lef $(VIEWS_DIR)/mokolo_scl_slow.lib \
-  $(VIEWS_DIR)/mokolo_scl_fast.lib $(VIEWS_DIR)/mokolo_scl.gds
+  $(VIEWS_DIR)/mokolo_scl_typical.lib $(VIEWS_DIR)/mokolo_scl_fast.lib $(VIEWS_DIR)/mokolo_scl.gds
 
 # clock tree and repair
 $(FLOW_STAMPS)/cts.md5: $(BUILD_DIR)/3_place.odb FORCE
