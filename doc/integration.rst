@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``mokolo_scl`` is delivered as one hardened block in two revisions, each with its GDS, LEF, Liberty for the
-slow and fast corners, netlist, SPEF and SDC for the modes ``func`` and ``shift``. The flow's ``routed`` target
+slow, typical and fast corners, netlist, SPEF and SDC for the modes ``func`` and ``shift``. The flow's ``routed`` target
 builds the base's views into ``build/mokolo_scl/views/`` and ``make eco-views`` the 1.41 GHz revision's into
 ``build/eco/views/``, and they are not kept in the repository. The register files' Liberty has a typical view
 alone, which both corners read with doubled derates, and their power is the model's clock pin energy with the
@@ -94,7 +94,8 @@ In that record's sign-off run (run 15), with clock-gated register files and four
 macro, the block drew 121.3 mW and dropped 12.4 mV on VDD and 12.1 mV on VSS, of which an estimate puts 5.5 mV
 below M9. The flow keeps two M5 straps a macro, for which the estimate reads 1.82% and 1.80%. The drop follows
 the power, so the grid holds 3% up to about 205 mW with the same spread. The whole sign-off of the gated base
-(run 011) read 120.5 mW and 1.65% on VDD and 1.71% on VSS.
+(run 011) read 120.5 mW and 1.65% on VDD and 1.71% on VSS, and that of the release base (flow of commit 9ee0c9d,
+on the frozen core) 121.8 mW and 1.70% on VDD and 1.54% on VSS.
 
 Revisions
 ---------
@@ -102,4 +103,7 @@ Revisions
 The 1.41 GHz revision is the base's routed layout with ECO rounds applied. Its outline, pins, macros, power grid,
 clock tree and logic are the base's, so the top's placement, supply, clock and reset plans hold for both, and only
 the clock period and the port budgets that follow it change (40% and 50% of 709.2 ps, 283.7 and 354.6 ps). Round 1
-on the gated base changed the threshold of 29 cells and nothing else.
+on the gated base changed the threshold of 29 cells and nothing else; on the release base it changed the
+threshold of 87 cells and nothing else, and left setup 12.8 ps short at 709.2 ps on a path from the core reset
+synchronizer to ``m_axi_wvalid``, so the revision is not signed off and its output budgets at 709.2 ps are not
+met by that margin on that path.
