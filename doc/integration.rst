@@ -104,6 +104,6 @@ The 1.41 GHz revision is the base's routed layout with ECO rounds applied. Its o
 clock tree and logic are the base's, so the top's placement, supply, clock and reset plans hold for both, and only
 the clock period and the port budgets that follow it change (40% and 50% of 709.2 ps, 283.7 and 354.6 ps). Round 1
 on the gated base changed the threshold of 29 cells and nothing else; on the release base it changed the
-threshold of 87 cells and nothing else, and left setup 12.8 ps short at 709.2 ps on a path from the core reset
-synchronizer to ``m_axi_wvalid``, so the revision is not signed off and its output budgets at 709.2 ps are not
-met by that margin on that path.
+threshold of 87 cells and nothing else, and left setup 5.1 ps short at 709.2 ps at the slow corner on two
+internal endpoints of the vertical filter, so the revision is not signed off. Its port budgets at 709.2 ps
+are met.

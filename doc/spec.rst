@@ -497,10 +497,12 @@ free sites.
 The base of the release (flow of commit 9ee0c9d, on the frozen core) misses 709.2 ps by 22.5 ps at 67 endpoints
 of ``clk`` (TNS -482.4 ps), with 769 distinct instances on the failing paths, 0.63% of its 121,186 placed
 instances (``make -f checks/checks.mk timing-profile PERIOD=709.2`` on sign-off's parasitics). One round of 87
-threshold changes leaves 12.8 ps at 9 endpoints, the worst a path from the core reset synchronizer to
-``m_axi_wvalid`` whose cells are already SLVT, against the output budget of 354.6 ps. That path needs a resize
-or a buffer change, which the revision's routes do not yet carry (``eco/README.rst``); a setup margin in the
-base on the paths into the output ports would have repaired it there, and is not in the flow.
+threshold changes leaves, by the round's own timing, 12.8 ps at 9 endpoints, the worst a path from the core
+reset synchronizer to ``m_axi_wvalid`` whose cells are already SLVT; sign-off, whose port budgets count from
+the tree's mean arrival, passes that output with 46.7 ps and misses by 5.1 ps at 2 endpoints of the vertical
+filter's walker (``u_vweight/g_walker[1].held[20]``). Those need resizes or buffer changes, which the
+revision's routes do not yet carry (``eco/README.rst``); a setup margin in the base of that size would have
+repaired them there, and is not in the flow.
 
 The register file clock gates are part of the frozen tree, so an enable path that missed at 709.2 ps
 could be repaired only ahead of the gate.

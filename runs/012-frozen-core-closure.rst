@@ -49,21 +49,16 @@ Detailed route
 Runs
 ----
 
-=== ============================================ ========= ====== ====== ========== ========== =========
-run change                                       overflow  DRC    setup  fast lead  clock slew skew SS,
-                                                 (edges)   (m+f)  SS     (routed)   TT worst   FF
-=== ============================================ ========= ====== ====== ========== ========== =========
-29  frozen core, mirroring, mending, lead aim,   3,954     1+0    +1.0   32.1 ps    80.8 ps    34.4,
-    tree moves                                                                                 23.5 ps
-30  run 29 with twice the width and spacing on    5,154     0+0    +7.5   31.9 ps    60.4 ps    43.4,
-    the 974 tree nets                                                                          28.1 ps
-31  three times the width, twice the spacing,     4,618     0+0    +2.6   32.9 ps    63.2 ps    48.7,
-    on the 155 of them that span 50 um or more                                                 26.5 ps
-32  three times the spacing on all 974            5,298     1+0    +1.3   33.8 ps    59.6 ps    38.4,
-                                                                                               24.9 ps
-33  run 32 with the nets of register file pin     5,298     0+0    +0.8   33.8 ps    59.5 ps    37.6,
-    columns routed first                                                                       25.0 ps
-=== ============================================ ========= ====== ====== ========== ========== =========
+=== ====================================== ========= ====== ====== ========= ========== ======== ========
+run change                                 overflow  DRC    setup  fast lead clock slew skew SS  skew FF
+                                           (edges)   (m+f)  SS     (routed)  TT worst   (ps)     (ps)
+=== ====================================== ========= ====== ====== ========= ========== ======== ========
+29  frozen core, lead aim, moves, mending  3,954     1+0    +1.0   32.1 ps   80.8 ps    34.4     23.5
+30  2x width and spacing, 974 tree nets    5,154     0+0    +7.5   31.9 ps   60.4 ps    43.4     28.1
+31  3x width, 2x spacing, 155 long nets    4,618     0+0    +2.6   32.9 ps   63.2 ps    48.7     26.5
+32  3x spacing, all 974 tree nets          5,298     1+0    +1.3   33.8 ps   59.6 ps    38.4     24.9
+33  run 32, pin-column nets routed first   5,298     0+0    +0.8   33.8 ps   59.5 ps    37.6     25.0
+=== ====================================== ========= ====== ====== ========= ========== ======== ========
 
 Setup is the flow's final report at SS on its own extraction; fast hold stayed +7.4 to +9.9 ps. The fast lead is
 the least of the 96 register file clock pins against the update port registers at FF. Overflow is over the
