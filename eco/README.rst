@@ -37,6 +37,7 @@ target              what it does
 ``eco-views``       the revision's hand-off views (netlist, SPEF, LEF, SDC of each mode at its period,
                     Liberty at the slow and fast corners, GDS) in ``ECO_DIR/views``
 ``eco-signoff``     the whole sign-off of the revision
+``eco-clock-skew``  the project's clock check on the revision's database
 =================== ===================================================================================
 
 The checks take the last round unless ``ECO_ROUND`` names another. The constraints must take the revision's

@@ -116,6 +116,12 @@ eco-views: $(ECO_DIR)/6_final.gds
 	$(MAKE) -f flow/flow.mk views BUILD_DIR=$(ECO_DIR) SDC_CLK_PERIOD=$(ECO_PERIOD) \
 	  -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds
 
+# the project's clock check on the revision's database; a round keeps the base's tree, so it reads the base's
+# figures unless a round has changed a cell of the clock network
+.PHONY: eco-clock-skew
+eco-clock-skew: $(ECO_DIR)/6_final.odb
+	$(MAKE) --no-print-directory -f checks/checks.mk clock-skew BUILD_DIR=$(ECO_DIR)
+
 # the whole sign-off of the revision, one heavy run
 .PHONY: eco-signoff
 eco-signoff: eco-gds
