@@ -35,7 +35,7 @@ target              what it does
 ``eco``             all rounds and the checks above but the slack, and the revision's files
 ``eco-gds``         the revision's GDS
 ``eco-views``       the revision's hand-off views (netlist, SPEF, LEF, SDC of each mode at its period,
-                    Liberty at the slow and fast corners, GDS) in ``ECO_DIR/views``
+                    Liberty at the slow, typical and fast corners, GDS) in ``ECO_DIR/views``
 ``eco-signoff``     the whole sign-off of the revision
 ``eco-clock-skew``  the project's clock check on the revision's database
 =================== ===================================================================================
