@@ -1,5 +1,9 @@
-Release run
-===========
+First release run
+=================
+
+The release's figures come from a later single run of commit bf70d7e (``014-release-run.rst``), with the same
+routed DEF and the same sign-off figures save the bench's time (43 s there); this record keeps the first run, whose
+revision step was run again.
 
 ``make signoff`` ran once in a fresh clone of commit 9ee0c9d, with an empty build folder: synthesis, the flow to
 GDS and the views (26 minutes), ``signoff run signoff/mokolo_scl.toml -j 4 --out build/signoff/full --record``

@@ -44,6 +44,9 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 34  whole sign-off       2            +3.8       0         +9.4        n/a          0      16,231      ``013-release.rst``
 35  ECO round            2            -12.8      -24.7     +9.4        n/a          0+0    16,231      ``013-release.rst``
 36  whole sign-off, ECO  2            -5.1       -5.3      +9.4        n/a          0      16,231      ``013-release.rst``
+37  whole sign-off       2            +3.8       0         +9.4        n/a          0      16,231      ``014-release-run.rst``
+38  ECO round            2            -12.8      -24.7     +9.4        n/a          0+0    16,231      ``014-release-run.rst``
+39  whole sign-off, ECO  2            -5.1       -5.3      +9.4        n/a          0      16,231      ``014-release-run.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
@@ -54,9 +57,11 @@ the flow of commit d3ad20d (run 24), with slacks on the flow's own extraction wh
 26 are ECO rounds at 709.2 ps on sign-off's extraction, of run 14's base and of run 24's. Run 27 is the
 frozen-core floorplan of commit 1cd634c, whose extraction was refused. Run 28 is the whole sign-off of round 1 at
 709.2 ps. Runs 29 to 33 are the frozen-core floorplan again with the closure changes, slacks from the flow's own
-extraction; run 33 is the flow of commit 9ee0c9d. Runs 34 to 36 are the release run: the base's whole
+extraction; run 33 is the flow of commit 9ee0c9d. Runs 34 to 36 are the first release run: the base's whole
 sign-off (``SIGNOFF PASS``), the ECO round at 709.2 ps on the round's own timer, and the revision's whole
-sign-off (``SIGNOFF OPEN``, slack). Run 15 is the flow of commit 28002c1 with four M5 straps of
+sign-off (``SIGNOFF OPEN``, slack). Runs 37 to 39 are the same three steps in the single release run of
+commit bf70d7e, from one clean checkout with no step run again; the route trials of the revision beside it are in
+that record and are not rows. Run 15 is the flow of commit 28002c1 with four M5 straps of
 each net over every macro, which did not stay in the flow, on the RTL with the register file clock gates, built
 with a register file lead tolerance of 40 ps. Its slacks are on
 placement estimates, since extraction refused the layout with its short.
