@@ -116,7 +116,9 @@ on the release base (``eco/round.py``, round 1, 7 minutes): 91 edits, setup WNS 
 (its port budgets count from one register's clock arrival, sign-off's from the tree's mean; in the revision
 ``m_axi_wvalid`` reads -12.8 ps there and +46.7 ps in sign-off), and the walker endpoint stayed at -5.2 ps. Round
 2 on it planned 21 threshold changes and 2 resizes, among them ``hold24960`` to BUFx6f (+5.8 ps by its trial);
-its two nets stayed open through 12 passes of routing again, and the run was stopped there. The walker's pins
+its two nets stayed open through 12 passes of routing again, and the run was stopped there. Set 1.1 um north
+or 1.6 um west of its place before the route (two more trials on round 1 of the release run), the resized buffer
+still left both nets open, at its own output pin and at the Y pin of ``u_vweight/_12949_`` that drives it. The walker's pins
 lie where the wiring is densest (M2 wires on most of the 36 nm tracks within 0.3 um of them), and no edit that
 moves or widens a cell there has routed. Taking ``hold24960`` out (its loads joined to its driver's net) routed
 clean in a trial, but removing a cell is not among the edits the revision allows (resizes, threshold changes,
