@@ -69,8 +69,11 @@ against the base, clock check) passed in the run; the layout gate runs on the ba
 flow's final reports, which a round does not write.
 
 The walker path has 34 stages, all SLVT cells, behind a launch through ``u_regs/u_working_gate`` and a capture
-through ``u_vweight/g_walker[1].u_current_gate``; its last cell is the hold buffer ``hold24960`` (27 ps at SS).
-The second endpoint's path still has LVT cells on it.
+through ``u_vweight/g_walker[1].u_current_gate``: at SS the launching clock pin sees the edge at 540.8 ps and the
+capturing one at 467.3 ps (1,176.5 less the period), so the frozen tree costs the path 73.5 ps, 46.4 ps after the
+27.1 ps of reconvergence pessimism given back. Its wires add under 1 ps a stage, no net on it has a fanout over
+4, and its last cell is the hold buffer ``hold24960`` (27 ps at SS). The second endpoint's path still has LVT
+cells on it.
 
 Route trials for the revision
 -----------------------------
