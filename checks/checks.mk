@@ -261,13 +261,14 @@ timing-profile:
 	[ -f $$report ] || { echo "timing-profile: no profile in $$log"; exit 1; }; \
 	echo "parasitics from $$source"; cat $$report
 
-# the routed layout's own report against the pending list
+# the routed layout's own report against the pending list, and its pins against the die
 LAYOUT_GATE ?= $(BUILD_DIR)/reports/6_final_gate.txt
 
 layout-gate:
 	@[ -f "$(LAYOUT_GATE)" ] && [ ! "$(LAYOUT_GATE)" -ot $(BUILD_DIR)/6_final.odb ] || \
 	  { echo "layout-gate: FAIL no $(LAYOUT_GATE) as new as $(BUILD_DIR)/6_final.odb"; exit 1; }
-	@result=$$(python3 checks/layout_gate.py $(LAYOUT_GATE) --pending $(PENDING) 2>&1); status=$$?; \
+	@result=$$(python3 checks/layout_gate.py $(LAYOUT_GATE) --def $(BUILD_DIR)/6_final.def --pending $(PENDING) 2>&1); \
+	status=$$?; \
 	case "$$result" in \
 	  "layout-gate: PASS"*|"layout-gate: FAIL"*) echo "$$result" ;; \
 	  *) echo "layout-gate: FAIL exit $$status, $$(echo "$$result" | tail -1)"; status=1 ;; \

@@ -30,6 +30,19 @@ east               write master toward the NoC
 south              scan, clear of the keep-out
 ================== =========================================================================================
 
+Each signal pin is a rectangle inside the die that touches its edge, centred on a routing track of its layer, so
+the top's wire meets it at the boundary on the same layer and track. The length runs into the block from the
+edge. It is four pitches of the 0.048 um layer that crosses the pin, so that a via of the top's router fits on any
+of three crossing tracks wholly on the pin. Track centres count from the die's lower left corner. The M8 and M9
+supply straps end on the die's edge.
+
+====== ================ =========== ============ =====================
+layer  edges            width (um)  length (um)  track centres (um)
+====== ================ =========== ============ =====================
+M4     west and east    0.024       0.192        y = 0.012 + 0.048 k
+M5     north and south  0.024       0.192        x = 0.012 + 0.048 k
+====== ================ =========== ============ =====================
+
 Clocks and timing budgets
 -------------------------
 

@@ -72,9 +72,14 @@ cut_rows_in $block $ctx_strip
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 0.54 -halo_width_y 0.54
 
-# pins
+# pins, inside the die and touching its edge
+# the length is four pitches of the 48 nm layer that crosses the pin (three of M6), so that the top's router can
+# land a via on any of three crossing tracks wholly on the pin
+set pin_length 0.192
+set pin_width 0.024
 foreach {name layer x y} $pin_places {
-  place_pin -pin_name $name -layer $layer -location [list $x $y]
+  set size [expr {$layer eq "M4" ? [list $pin_length $pin_width] : [list $pin_width $pin_length]}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
 # scan flops: each DFFHQN becomes the SDFH of its size and threshold, shift enable on scan_en
