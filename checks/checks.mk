@@ -6,6 +6,8 @@ include tools/tools.mk
 endif
 
 CHECKS_DIR ?= $(BUILD_DIR)/checks
+# the equivalence proof synthesizes again, at the flow's aim
+SYNTH_CLK_PERIOD ?= $(shell sed -n 's/^SYNTH_CLK_PERIOD = //p' flow/flow.mk)
 CHECK_TIMEOUT ?= 600
 
 # limits, in percent and picoseconds
@@ -217,7 +219,7 @@ equivalence:
 	@[ -n "$(LAYOUT_NETLIST)" ] || { echo "equivalence: FAIL no layout netlist as new as $(BUILD_DIR)/3_place.v"; exit 1; }
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in/synth
 	@work=$$(realpath $(EQUIV_DIR)); \
-	SYNTH_THREADS=4 RTL_DIR=$(RTL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=4 SYNTH_CLK_PERIOD=$(SYNTH_CLK_PERIOD) RTL_DIR=$(RTL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  timeout $(CHECK_TIMEOUT) $(EQUIV_STAGES_RUN) $$work/in/synth $$work/in/stages > $$work/stages.log 2>&1 \
 	  || $(call run_failed,equivalence,$$work/stages.log); \
 	timeout $(CHECK_TIMEOUT) $(call EQUIV_REFERENCE_RUN,$(LIBERTY),$$work/in/reference.v,$$work/findings.txt) \

@@ -90,7 +90,7 @@ read_sdc constraints/mokolo_scl.sdc
 # repair at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
 

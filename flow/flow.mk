@@ -11,7 +11,9 @@ SIGNAL_LAYERS = M1-M7
 CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.65
 PORT_BUFFER = BUFx2_ASAP7_75t_R
-SETUP_MARGIN = 0
+# setup slack that every repair keeps at 735.3 ps, hold repair too: the 1.41 GHz revision's period is 26.1 ps
+# shorter, and its rounds change no logic (doc/spec.rst, ECO revision)
+SETUP_MARGIN = 26
 # cell density (percent) in global placement beside the keep-out and down to the southern bank row, in the
 # strip above it, and the width (um) of both
 CORRIDOR_DENSITY = 5
@@ -20,7 +22,11 @@ CORRIDOR_MARGIN = 14
 # cell density (percent) in global placement of the two strips north of that, where the update ports merge
 PORT_DENSITY = 55
 
-export BUILD_DIR RTL_DIR PLATFORM_DIR SYNTH_THREADS LAYOUT_THREADS
+# synthesis aims at the 1.41 GHz revision's period (709.2 ps) less what layout loses on the walker's sums
+# (doc/spec.rst, ECO revision)
+SYNTH_CLK_PERIOD = 690
+
+export BUILD_DIR RTL_DIR PLATFORM_DIR SYNTH_THREADS LAYOUT_THREADS SYNTH_CLK_PERIOD
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PORT_BUFFER SETUP_MARGIN CORRIDOR_DENSITY CORRIDOR_TOP_DENSITY CORRIDOR_MARGIN PORT_DENSITY
 
 include tools/tools.mk
@@ -51,7 +57,7 @@ check: $(BUILD_DIR)/reports/check_floorplan.txt
 
 # synthesis
 $(FLOW_STAMPS)/synth.md5: FORCE
-	$(call flow_stamp,$(FLOW_RTL) tools/synth.tcl constraints/mokolo_scl.sdc,)
+	$(call flow_stamp,$(FLOW_RTL) tools/synth.tcl constraints/mokolo_scl.sdc,$(SYNTH_CLK_PERIOD))
 
 $(BUILD_DIR)/1_synth.v: $(FLOW_STAMPS)/synth.md5
 	@mkdir -p $(FLOW_LOGS)

@@ -74,7 +74,7 @@ foreach round {1 2} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
   detailed_placement
   global_route -end_incremental
 }
