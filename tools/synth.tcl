@@ -56,7 +56,10 @@ set clock_gates [get_cells -hierarchical *u_icg]
 puts "clock gates kept: [llength $clock_gates]"
 set_dont_touch $clock_gates
 
+# the netlist serves the 1.41 GHz revision too, whose rounds change no logic, so synthesis aims below that period
+# (flow/flow.mk)
 set ::env(SDC_MODE) func
+set ::env(SDC_CLK_PERIOD) $::env(SYNTH_CLK_PERIOD)
 read_sdc -read_dir /opt/signoff constraints/mokolo_scl.sdc
 
 # port budgets count from the mean arrival at the registers, so the tree's latency cancels on port paths;
