@@ -61,8 +61,40 @@ proc arrivals {pins scene} {
       continue
     }
     dict lappend found $clock $late
+    set ::sink_late($scene,$clock,[get_full_name $pin]) $late
   }
   return [list $found $unclocked]
+}
+
+# the clock gate that a register's clock passes through, through buffers and inverters of the tree; empty for a
+# register on a free branch
+proc gate_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    if {[info exists ::gate_of_net([$net getName])]} {
+      return $::gate_of_net([$net getName])
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set ::gate_of_net([$net getName]) [$inst getName]
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
 }
 
 proc spread {values} {
@@ -93,6 +125,46 @@ foreach scene {slow fast} {
     if {$skew_max ne "" && $skew > $skew_max} {
       lappend failures [format "%s: %s register skew %.1f ps over %.1f ps" $scene $clock $skew $skew_max]
     }
+  }
+
+  # clk sinks behind clock gates against those on free branches
+  if {$scene eq "slow"} {
+    set gated_pins [dict create]
+    foreach pin $register_pins {
+      dict set gated_pins [get_full_name $pin] [gate_of $pin]
+    }
+  }
+  set free {}
+  set gated {}
+  set by_gate [dict create]
+  dict for {name gate} $gated_pins {
+    if {![info exists ::sink_late($scene,clk,$name)]} continue
+    set late $::sink_late($scene,clk,$name)
+    if {$gate eq ""} {
+      lappend free $late
+    } else {
+      lappend gated $late
+      dict lappend by_gate $gate $late
+    }
+  }
+  if {[llength $free] == 0 || [llength $gated] == 0} {
+    lappend failures "$scene: no register found behind a clock gate or on a free branch"
+  } else {
+    lassign [spread $free] free_least free_mean free_most
+    lassign [spread $gated] gated_least gated_mean gated_most
+    puts $out [format "%-6s %-9s %-15s %7d %9.1f %9.1f %9.1f %9.1f" $scene clk "free branches" \
+      [llength $free] $free_least $free_mean $free_most [expr {$free_most - $free_least}]]
+    puts $out [format "%-6s %-9s %-15s %7d %9.1f %9.1f %9.1f %9.1f" $scene clk "behind gates" \
+      [llength $gated] $gated_least $gated_mean $gated_most [expr {$gated_most - $gated_least}]]
+    set gate_means {}
+    dict for {gate values} $by_gate {
+      lappend gate_means [lindex [spread $values] 1]
+    }
+    lassign [spread $gate_means] gate_least gate_mean gate_most
+    puts $out [format "%-6s %-9s %-15s %7d %9.1f %9.1f %9.1f %9.1f" $scene clk "gate means" \
+      [dict size $by_gate] $gate_least $gate_mean $gate_most [expr {$gate_most - $gate_least}]]
+    lappend summary [format "%s behind gates %+.1f ps from the free branches' mean, gate means over %.1f ps" \
+      $scene [expr {$gated_mean - $free_mean}] [expr {$gate_most - $gate_least}]]
   }
 
   # the register files' clock pins lead the update port registers
