@@ -49,9 +49,10 @@ A round
 
 ``round.py`` drives a round in four layout sessions and plans its edits between them:
 
-1. The start is timed at 709.2 ps on the parasitics that sign-off extracts from it. For the base these are the
-   parasitics of the sign-off run in ``ECO_BASE_SIGNOFF`` when that run read the same DEF, else the same
-   extraction is run here (``extract.tcl``), as it is for every round.
+1. The start is timed at 709.2 ps on the parasitics that sign-off extracts from it, with the port budgets that
+   sign-off counts (see Port budgets below). For the base these are the parasitics of the sign-off run in
+   ``ECO_BASE_SIGNOFF`` when that run read the same DEF, else the same extraction is run here (``extract.tcl``),
+   as it is for every round.
 2. ``paths.tcl`` writes the paths under the aim of +3 ps, up to ten an end (``paths.tsv``), with each driving
    stage's arc, wire, load, fanout and hold slack. Every other cell on them is tried in the timer in its other
    thresholds and drives and taken back (``trials.tsv``), and buffers are tried on nets of fanout 12 or more,
@@ -85,6 +86,9 @@ A round
 5. The round is extracted as sign-off extracts it and timed again (``timing.tcl``), and ``summary.txt`` gives
    the slack before and after, the instances touched and the SLVT share.
 
+A start with no path under the aim needs no edit. The round then takes the start's database, DEF, netlist and
+parasitics as its own, with the same timing before and after, and passes on the same bounds.
+
 A round fails when hold at either corner is negative after it, when the revision has touched more than 4% of the
 base's placed instances, or when the SLVT share is over 32%. Its database is then renamed
 ``6_final.failed.odb``, so that make runs it again.
@@ -106,6 +110,49 @@ file                 content
                      give the worst paths
 ``summary.txt``      before and after, instances touched, SLVT share and the round's verdict
 ==================== ===========================================================================================
+
+Port budgets
+------------
+
+The constraints count every port delay from the register whose clock arrival lies nearest the clock's mean, as
+sign-off's helper picks it, and sign-off times one corner in a session. Its timer takes that register's arrival
+on the side of the data, late for setup and early for hold, and gives no credit for the part of the tree that the
+register shares with the path. The layout tool reads an output's reference pin as a capturing register instead,
+early for setup and with that credit, and with both corners loaded the helper picks one register for both. On
+the release revision the round read the core reset synchronizer's path to ``m_axi_wvalid`` at -12.8 ps, where
+sign-off read it at +55.6 ps.
+
+``read_design.tcl`` therefore sets the budgets again once the constraints are read. At each corner it takes the
+register nearest the mean arrival of the clock's rising-edge registers, with slow's late arrival for setup and
+fast's early arrival for hold:
+
+=============== =================================================================================================
+constraint      set again as
+=============== =================================================================================================
+output delay    counted from the clock's edge, less the arrival
+input delay     from the same reference pin, moved by the arrival less the pin's own
+path delay      where it ignores clock latency, once more for the outputs, with the arrival taken off its limit
+=============== =================================================================================================
+
+The layout tool must also time the inputs of a gate that carry one signal one by one, as sign-off's timer does.
+The round's hook sets this (see the Tools document), since on the reset gate of ``m_axi_wvalid``'s paths the
+difference was 5.7 ps. The round's slack at every port must then lie within 1 ps of sign-off's, at setup on SS
+and at hold on FF. On the release revision, with sign-off's parasitics:
+
+===================== ============ ============ =========== ==========
+port                  check        round before round after sign-off
+===================== ============ ============ =========== ==========
+``m_axi_wvalid``      setup, SS    -12.82       47.12       46.67
+``s_axis_tready``     setup, SS    -1.44        58.74       57.82
+``m_axi_bvalid``      setup, SS    79.42        91.36       91.25
+``ring_out_addr[10]`` hold, FF     42.51        48.75       48.74
+``m_axi_awready``     hold, FF     21.69        22.37       22.05
+===================== ============ ============ =========== ==========
+
+The round's worst setup slack at slow went from -12.82 ps on 9 ends to -5.17 ps on 2, where sign-off read
+-5.11 ps on 2. An output's setup at fast and its hold at slow are read against the other corner's arrival, and so
+come out some 240 ps and 210 ps too high. Sign-off checks both itself, and read them at 175.1 ps and 106.7 ps at
+the least on the release revision.
 
 Settings
 --------

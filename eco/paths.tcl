@@ -4,7 +4,6 @@ source eco/read_design.tcl
 set round_dir $::env(ECO_ROUND_DIR)
 set target $::env(ECO_SETUP_MARGIN)
 set path_limit $::env(ECO_PATH_LIMIT)
-stage_hook eco
 
 timing_summary $round_dir/before.txt
 if {[info procs eco_diagnosis] ne ""} {

@@ -6,6 +6,7 @@ import hashlib
 import json
 import os
 import shlex
+import shutil
 import subprocess
 import sys
 
@@ -159,61 +160,68 @@ def main():
 
         paths = plan.read_paths(os.path.join(round_dir, "paths.tsv"))
         if not paths:
-            raise RoundFailed(f"no path under {args.setup_margin:g} ps in the start, which needs no round {number}")
-        options = plan.read_options(os.path.join(round_dir, "trials.tsv"), os.path.join(round_dir, "buffers.tsv"),
-                                    args.setup_margin)
+            # the start meets the aim everywhere, so the round's layout is the start's, unchanged
+            for name in ("6_final.odb", "6_final.def", "6_final.v", "6_final.spef"):
+                shutil.copyfile(os.path.join(start_dir, name), os.path.join(round_dir, name))
+            chosen = []
+            own = after = before
+            print(f"eco round {number}: no path under {args.setup_margin:g} ps in the start; the round keeps it "
+                  "as it is")
+        else:
+            options = plan.read_options(os.path.join(round_dir, "trials.tsv"), os.path.join(round_dir, "buffers.tsv"),
+                                        args.setup_margin)
 
-        # edits whose nets an earlier route could not finish are left out, save changes of threshold
-        refused = set()
-        for path in [os.path.join(args.eco, f"round_{index}", "refused.txt") for index in range(1, number)]:
-            refused.update(open(path).read().split())
-        refused_here = os.path.join(round_dir, "refused.txt")
-        open(refused_here, "w").close()
-        for attempt in (1, 2, 3):
-            usable = [option for option in options if plan.is_swap(option) or option.instance not in refused]
-            chosen, left, slvt_after = plan.choose(paths, usable, args.setup_margin, args.hold_margin, slvt,
-                                                   args.slvt_max, budget)
-            if not chosen:
-                raise RoundFailed(f"no edit found for the {len(paths)} paths under {args.setup_margin:g} ps")
-            plan.write_edits(os.path.join(round_dir, "edits.tcl"), chosen)
-            plan.write_report(os.path.join(round_dir, "plan.txt"), paths, chosen, left, args.setup_margin, slvt,
-                              slvt_after)
+            # edits whose nets an earlier route could not finish are left out, save changes of threshold
+            refused = set()
+            for path in [os.path.join(args.eco, f"round_{index}", "refused.txt") for index in range(1, number)]:
+                refused.update(open(path).read().split())
+            refused_here = os.path.join(round_dir, "refused.txt")
+            open(refused_here, "w").close()
+            for attempt in (1, 2, 3):
+                usable = [option for option in options if plan.is_swap(option) or option.instance not in refused]
+                chosen, left, slvt_after = plan.choose(paths, usable, args.setup_margin, args.hold_margin, slvt,
+                                                       args.slvt_max, budget)
+                if not chosen:
+                    raise RoundFailed(f"no edit found for the {len(paths)} paths under {args.setup_margin:g} ps")
+                plan.write_edits(os.path.join(round_dir, "edits.tcl"), chosen)
+                plan.write_report(os.path.join(round_dir, "plan.txt"), paths, chosen, left, args.setup_margin, slvt,
+                                  slvt_after)
 
-            # the round's layout
-            faults = os.path.join(round_dir, "route_faults.txt")
-            if os.path.exists(faults):
-                os.remove(faults)
-            try:
-                run(shlex.split(args.layout_run) + ["eco/round.tcl"], os.path.join(round_dir, "round.log"), env)
-                break
-            except RoundFailed:
-                named = set(open(faults).read().split()) if os.path.exists(faults) else set()
-                routed = {option.instance for option in chosen if not plan.is_swap(option)}
-                dropped = routed & named
-                if attempt == 3 or not routed:
-                    raise
-                if dropped:
-                    print(f"eco round {number}: the route could not finish the nets of {', '.join(sorted(dropped))}; "
-                          "planned again without them")
-                else:
-                    # the route broke nets that the round did not give it (on the base of commit 9ee0c9d, 96 opens
-                    # on port nets beside 23 rerouted nets), so the next plan takes changes of threshold alone,
-                    # which keep every wire
-                    dropped = {option.instance for option in options if not plan.is_swap(option)}
-                    print(f"eco round {number}: the route broke nets that it was not given; planned again with "
-                          "changes of threshold alone")
-                refused |= dropped
-                with open(refused_here, "a") as out:
-                    out.write("\n".join(sorted(dropped)) + "\n")
-        own = read_summary(os.path.join(round_dir, "own.txt"))
+                # the round's layout
+                faults = os.path.join(round_dir, "route_faults.txt")
+                if os.path.exists(faults):
+                    os.remove(faults)
+                try:
+                    run(shlex.split(args.layout_run) + ["eco/round.tcl"], os.path.join(round_dir, "round.log"), env)
+                    break
+                except RoundFailed:
+                    named = set(open(faults).read().split()) if os.path.exists(faults) else set()
+                    routed = {option.instance for option in chosen if not plan.is_swap(option)}
+                    dropped = routed & named
+                    if attempt == 3 or not routed:
+                        raise
+                    if dropped:
+                        print(f"eco round {number}: the route could not finish the nets of {', '.join(sorted(dropped))}; "
+                              "planned again without them")
+                    else:
+                        # the route broke nets that the round did not give it (on the base of commit 9ee0c9d, 96 opens
+                        # on port nets beside 23 rerouted nets), so the next plan takes changes of threshold alone,
+                        # which keep every wire
+                        dropped = {option.instance for option in options if not plan.is_swap(option)}
+                        print(f"eco round {number}: the route broke nets that it was not given; planned again with "
+                              "changes of threshold alone")
+                    refused |= dropped
+                    with open(refused_here, "a") as out:
+                        out.write("\n".join(sorted(dropped)) + "\n")
+            own = read_summary(os.path.join(round_dir, "own.txt"))
 
-        # timing on the extraction as sign-off makes it, which the next round reads too
-        round_def = os.path.join(round_dir, "6_final.def")
-        round_spefs = extract(args.extract_run, round_def, os.path.join(round_dir, "signoff.spef"), round_dir)
-        env.update(ECO_START_DB=os.path.join(round_dir, "6_final.odb"), ECO_SPEF_SLOW=round_spefs[0],
-                   ECO_SPEF_FAST=round_spefs[1])
-        run(shlex.split(args.layout_run) + ["eco/timing.tcl"], os.path.join(round_dir, "timing.log"), env)
-        after = read_summary(os.path.join(round_dir, "after.txt"))
+            # timing on the extraction as sign-off makes it, which the next round reads too
+            round_def = os.path.join(round_dir, "6_final.def")
+            round_spefs = extract(args.extract_run, round_def, os.path.join(round_dir, "signoff.spef"), round_dir)
+            env.update(ECO_START_DB=os.path.join(round_dir, "6_final.odb"), ECO_SPEF_SLOW=round_spefs[0],
+                       ECO_SPEF_FAST=round_spefs[1])
+            run(shlex.split(args.layout_run) + ["eco/timing.tcl"], os.path.join(round_dir, "timing.log"), env)
+            after = read_summary(os.path.join(round_dir, "after.txt"))
 
         layouts = [base] + [instance_changes.read_def(path) for path in earlier] + \
             [instance_changes.read_def(os.path.join(round_dir, "6_final.def"))]

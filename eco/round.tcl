@@ -4,7 +4,6 @@ source eco/read_design.tcl
 set round_dir $::env(ECO_ROUND_DIR)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-stage_hook eco
 
 proc cell_named {name} {
   get_cells [string map {[ \\[ ] \\]} $name]
