@@ -10,3 +10,7 @@ source [file join $::env(LAYOUT_HOOKS) wiring.tcl]
 proc eco_diagnosis {file slack} {
   report_failing_paths -format tsv -scene slow -slack_max $slack -file $file
 }
+
+# laypnr times the inputs of a gate that carry one signal as switching together, and sign-off's timer takes them
+# one at a time, so the round's timer does too. On the reset gate of m_axi_wvalid's paths this was 5.7 ps at slow.
+set_joint_inputs 0
