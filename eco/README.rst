@@ -73,7 +73,8 @@ A round
    plans again without the resizes and buffers on the faulty nets (``refused.txt``, which later rounds read).
    Where the faults lie only on nets that the round did not give the router, the next plan takes changes of
    threshold alone, which keep every wire: on the base of commit 9ee0c9d the route of 23 nets left 96 opens on
-   port nets in two attempts. No resize or buffer has been routed clean on the base by this script (record "ECO
+   port nets in two attempts. The third and last attempt always takes changes of threshold alone, since with the
+   port budgets of sign-off the plans on the release base chose a resize again in each attempt. No resize or buffer has been routed clean on the base by this script (record "ECO
    trial round at 1.41 GHz"), so in practice a round closes with changes of threshold alone, and a plan with
    resizes or buffers costs a layout session or two more. The cause, found in trials beside the release run
    (record "Release run of commit bf70d7e", route trials): the router left the nets of every resized cell

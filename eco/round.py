@@ -178,7 +178,9 @@ def main():
             refused_here = os.path.join(round_dir, "refused.txt")
             open(refused_here, "w").close()
             for attempt in (1, 2, 3):
-                usable = [option for option in options if plan.is_swap(option) or option.instance not in refused]
+                # the last attempt takes changes of threshold alone, which keep every wire
+                usable = [option for option in options
+                          if plan.is_swap(option) or (attempt < 3 and option.instance not in refused)]
                 chosen, left, slvt_after = plan.choose(paths, usable, args.setup_margin, args.hold_margin, slvt,
                                                        args.slvt_max, budget)
                 if not chosen:
