@@ -65,6 +65,19 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   create_obstruction -region $keepout -layer $layer
 }
 
+# no rows in the strip between the keep-out and the southern bank row, which carries the wires to the banks
+# under the keep-out; the repair's buffers there took the tracks that those wires need
+set dbu [$block getDbUnitsPerMicron]
+set bank_top 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [$box yMax] < [[$block getDieArea] yMax] / 2} {
+    set bank_top [expr {max($bank_top, [$box yMax] / double($dbu))}]
+  }
+}
+lassign $keepout_rows strip_x1 strip_y1 strip_x2 strip_y2
+cut_rows_in $block [list $strip_x1 $bank_top $strip_x2 $strip_y1]
+
 # no rows beside the context SRAMs, whose short pieces would get no taps
 cut_rows_in $block $ctx_strip
 

@@ -12,7 +12,7 @@ CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.65
 PORT_BUFFER = BUFx2_ASAP7_75t_R
 # setup slack that every repair keeps at 735.3 ps, hold repair too: the 1.41 GHz revision's period is 26.1 ps
-# shorter, and its rounds change no logic (doc/spec.rst, ECO revision)
+# shorter, and its rounds change no logic (Mokolo-SCL specification, ECO revision)
 SETUP_MARGIN = 26
 # cell density (percent) in global placement beside the keep-out and down to the southern bank row, in the
 # strip above it, and the width (um) of both
@@ -23,7 +23,7 @@ CORRIDOR_MARGIN = 14
 PORT_DENSITY = 55
 
 # synthesis aims at the 1.41 GHz revision's period (709.2 ps) less what layout loses on the walker's sums
-# (doc/spec.rst, ECO revision)
+# (Mokolo-SCL specification, ECO revision)
 SYNTH_CLK_PERIOD = 690
 
 export BUILD_DIR RTL_DIR PLATFORM_DIR SYNTH_THREADS LAYOUT_THREADS SYNTH_CLK_PERIOD
@@ -126,7 +126,10 @@ HOLD_MARGIN = 10
 ROUTING_ADJUSTMENT = M1 0.6 M2-M7 0.25
 KEEPOUT_ROUTING_BAND = 4
 ROUTE_TIME_LIMIT = 3600
-ROUTE_SEED = 1
+# with seed 1 the router left 7 markers in one knot of eight-input gates at the corner of a northern bank
+# (x 146, y 160 um), which seed 2 routed clean on the same global routes (run record "Base for the 1.41 GHz
+# revision")
+ROUTE_SEED = 2
 # hold margin of the repair on extracted parasitics, smaller than the placed design's, since each buffer that it
 # adds must also be routed
 ROUTED_HOLD_MARGIN = 5
