@@ -82,4 +82,4 @@ signoff-checks:
 	$(MAKE) -f checks/checks.mk checks CHECKS="$(SIGNOFF_CHECKS)"
 
 signoff-eco:
-	$(MAKE) eco eco-views eco-signoff eco-clock-skew
+	$(MAKE) eco eco-views eco-signoff eco-clock-skew eco-layout-gate

@@ -265,11 +265,13 @@ timing-profile:
 
 # the routed layout's own report against the pending list, and its pins against the die
 LAYOUT_GATE ?= $(BUILD_DIR)/reports/6_final_gate.txt
+LAYOUT_GATE_DESIGN ?= mokolo_scl
 
 layout-gate:
 	@[ -f "$(LAYOUT_GATE)" ] && [ ! "$(LAYOUT_GATE)" -ot $(BUILD_DIR)/6_final.odb ] || \
 	  { echo "layout-gate: FAIL no $(LAYOUT_GATE) as new as $(BUILD_DIR)/6_final.odb"; exit 1; }
-	@result=$$(python3 checks/layout_gate.py $(LAYOUT_GATE) --def $(BUILD_DIR)/6_final.def --pending $(PENDING) 2>&1); \
+	@result=$$(python3 checks/layout_gate.py $(LAYOUT_GATE) --def $(BUILD_DIR)/6_final.def --pending $(PENDING) \
+	  --design $(LAYOUT_GATE_DESIGN) 2>&1); \
 	status=$$?; \
 	case "$$result" in \
 	  "layout-gate: PASS"*|"layout-gate: FAIL"*) echo "$$result" ;; \

@@ -38,6 +38,8 @@ target              what it does
                     Liberty at the slow, typical and fast corners, GDS) in ``ECO_DIR/views``
 ``eco-signoff``     the whole sign-off of the revision
 ``eco-clock-skew``  the project's clock check on the revision's database
+``eco-layout-gate`` the flow's final report of the revision's database at 709.2 ps and the layout gate on it,
+                    against the revision's pending rows
 =================== ===================================================================================
 
 The checks take the last round unless ``ECO_ROUND`` names another. The constraints must take the revision's

@@ -122,6 +122,15 @@ eco-views: $(ECO_DIR)/6_final.gds
 eco-clock-skew: $(ECO_DIR)/6_final.odb
 	$(MAKE) --no-print-directory -f checks/checks.mk clock-skew BUILD_DIR=$(ECO_DIR)
 
+# the layout gate on the revision: the flow's final report of its database at its period, then the gate against
+# the revision's pending rows
+.PHONY: eco-layout-gate
+eco-layout-gate: $(ECO_DIR)/6_final.odb
+	@mkdir -p $(ECO_DIR)/logs
+	REPORT_STAGE=6_final BUILD_DIR=$(ECO_DIR) SDC_CLK_PERIOD=$(ECO_PERIOD) $(LAYOUT_RUN) flow/report.tcl \
+	  > $(ECO_DIR)/logs/report_final.log 2>&1 || { tail -20 $(ECO_DIR)/logs/report_final.log; exit 1; }
+	$(MAKE) --no-print-directory -f checks/checks.mk layout-gate BUILD_DIR=$(ECO_DIR) LAYOUT_GATE_DESIGN=mokolo_scl_eco
+
 # the whole sign-off of the revision, one heavy run
 .PHONY: eco-signoff
 eco-signoff: eco-gds
