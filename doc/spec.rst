@@ -424,7 +424,8 @@ the free core.
 A 30 x 30 um keep-out, centred left to right with its centre one third of the die height from the south edge,
 holds the decoder cluster's process and temperature monitor. It blocks placement and routing on M1 to M7 and
 the lower power grid. The update ports sit just north of it, and paths to the southern banks near the centre
-go round it.
+go round it. The strip between the keep-out and the southern bank row, as wide as the keep-out's rows, has no
+rows, so that its tracks are left to the wires that reach the banks under the keep-out.
 
 ================================= ==================== =============================================
 interface                         edge                 note
@@ -484,25 +485,40 @@ pins, macros, power grid and clock tree frozen. Rounds resize cells, swap thresh
 of 32% of cells, and add or move buffers, touching at most 4% of the base's placed instances in all (fill
 excluded; taps, clock tree and macros included). Its constraints keep the base's 22 ps setup uncertainty.
 
-The base is repaired with no setup margin. Timed at 709.2 ps at the slow corner with the same limits and the
-sign-off parasitics, the gated base of the first whole sign-off with the clock gates missed by 29.7 ps at 38
-endpoints of one path group (``clk``), with 378 distinct instances on the failing paths, 0.3% of its placed
-instances. Most of the endpoints are write master data outputs against their budget of 354.6 ps, and the worst
-register endpoints are update port read registers fed from the banks. One ECO round of 29 threshold changes
-closed them. A margin in the base would spend area and SLVT cells on every path within 26 ps of the period, for
-a repair that the revision makes with a few dozen cells. The base keeps its SLVT share near 17% (at most 32%),
-which leaves the revision room for its swaps, and the revision's rounds swap threshold in place, which needs no
-free sites.
+The rounds change no logic, so the base is built for the revision's period and signed off at its own. Three
+settings of the flow follow from that.
 
-The base of the release (flow of commit 9ee0c9d, on the frozen core) misses 709.2 ps by 22.5 ps at 67 endpoints
-of ``clk`` (TNS -482.4 ps), with 769 distinct instances on the failing paths, 0.63% of its 121,186 placed
-instances (``make -f checks/checks.mk timing-profile PERIOD=709.2`` on sign-off's parasitics). One round of 87
-threshold changes leaves, by the round's own timing, 12.8 ps at 9 endpoints, the worst a path from the core
-reset synchronizer to ``m_axi_wvalid`` whose cells are already SLVT; sign-off, whose port budgets count from
-the tree's mean arrival, passes that output with 46.7 ps and misses by 5.1 ps at 2 endpoints of the vertical
-filter's walker (``u_vweight/g_walker[1].held[20]``). Those need resizes or buffer changes, which the
-revision's routes do not yet carry (``eco/README.rst``); a setup margin in the base of that size would have
-repaired them there, and is not in the flow.
+Synthesis aims at 690 ps. Synthesis builds each sum as wide as its timing needs. Aimed at the base's 735.3 ps,
+its estimate gave the vertical filter's walker (``next_position``, a 20-bit add of ``v_step``, then the select
+between it and ``start`` into ``held``) 114 ps to spare, so the adder became a chain of 22 cells with its carry
+through MAJ and FA cells from bit 0. Placed and routed, that path grew to 34 stages and missed 709.2 ps by 5.1 ps
+in release 1.0, the revision's last miss. Aimed at 709.2 ps the worst path into ``held[20]`` was 18 cells, and
+at 690 ps it is 12 cells. In the routed base the path that missed, from ``u_regs/working_v_step_n[0]``, has 22
+cells and 62.0 ps to spare at 709.2 ps on sign-off's parasitics. The synthesized cell count is 0.6% below that of
+the 735.3 ps netlist.
+
+Every repair keeps 26 ps of setup slack at 735.3 ps, the difference of the two periods (26.1 ps). A path between
+registers then meets 709.2 ps as repaired. The port budgets are shares of the period (0.4 at inputs, 0.5 at
+outputs), so at 709.2 ps they shrink by 10.4 and 13.1 ps, within the margin. Hold repair keeps the same setup
+margin. In release 1.0 it had put a hold buffer (``hold24960``) on the D pin of
+``u_vweight/g_walker[1].held[20]``, which every path into that register shares, because the buffer left the
+end's setup slack positive at 735.3 ps; on routed wires that end kept 61.4 ps of hold slack at FF, so the buffer's
+20 ps went to setup alone. 31 hold buffers of release 1.0 sat so on ends with under 26 ps of setup slack, and
+none of the new base's do.
+
+One margin serves every path group. The ``ring_clk`` paths have over a nanosecond to spare, and the asynchronous
+and path delay groups keep over 80 ps at 709.2 ps. The margin costs no SLVT share (16.4% of cells against 17.8%)
+and no cell count (111,150 placed standard cells against 111,401), and the cells grew by 0.9% in area (20,772
+against 20,583 um2). Its cost is wiring. The repair's buffers filled the strip between the keep-out and the
+southern bank row, through which every wire to the banks under the keep-out must pass, and the router could not
+close there. That strip has no rows (Floorplan).
+
+The revision's rounds need no threshold swaps on this base, so its SLVT share is the base's. On release 1.0's
+base round 1 took 87 swaps, 0.08 points of the share.
+
+The base therefore meets 709.2 ps on its own, and a round finds no path under its aim of +3 ps. It then keeps
+the base's layout as the revision's, and its instance count is 0. The round's timer counts the port budgets as
+sign-off does (ECO revision, Port budgets).
 
 The register file clock gates are part of the frozen tree, so an enable path that missed at 709.2 ps
 could be repaired only ahead of the gate.

@@ -47,6 +47,13 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 37  whole sign-off       2            +3.8       0         +9.4        n/a          0      16,231      ``014-release-run.rst``
 38  ECO round            2            -12.8      -24.7     +9.4        n/a          0+0    16,231      ``014-release-run.rst``
 39  whole sign-off, ECO  2            -5.1       -5.3      +9.4        n/a          0      16,231      ``014-release-run.rst``
+40  routed repair        2            +28.7      0         +10.2       5,273 edges  1+0    16,213      ``017-base-for-the-revision.rst``
+41  routed repair        2            -27.9      -202.7    +9.8        6,687 edges  5+0    16,218      ``017-base-for-the-revision.rst``
+42  routed repair        2            -72.8      -632.0    +9.6        7,010 edges  77+0   16,213      ``017-base-for-the-revision.rst``
+43  routed repair        2            -17.2      -73.9     +10.0       4,505 edges  7+0    16,213      ``017-base-for-the-revision.rst``
+44  routed repair        2            +26.5      0         +10.0       4,505 edges  0+0    16,213      ``017-base-for-the-revision.rst``
+45  sign-off slack       2            +35.1      0         +9.9        n/a          n/a    16,213      ``017-base-for-the-revision.rst``
+46  sign-off slack       2            +32.1      0         +9.7        n/a          n/a    16,213      ``017-base-for-the-revision.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
@@ -65,6 +72,13 @@ that record and are not rows. Run 15 is the flow of commit 28002c1 with four M5 
 each net over every macro, which did not stay in the flow, on the RTL with the register file clock gates, built
 with a register file lead tolerance of 40 ps. Its slacks are on
 placement estimates, since extraction refused the layout with its short.
+
+Runs 40 to 46 build the base for the 1.41 GHz revision, with slacks at 735.3 ps. Run 40 is the netlist synthesized
+at 690 ps with the 26 ps setup margin on release 1.0's pins, run 41 the netlist synthesized at 709.2 ps with a
+late derate of 1.10. Runs 42 to 44 have the pins inside the die: run 42 as the flow then stood, run 43 with no
+rows in the strip under the keep-out, run 44 with the router's second seed as well, which is the flow of commit
+6e7f15e. Runs 41 to 43 are on placement estimates, since extraction refused their layouts; the others are on the
+flow's own extraction. Runs 45 and 46 are sign-off's parasitics and slack of runs 40 and 44.
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares a run with. It is
 written by that command (``signoff run signoff/mokolo_scl.toml --only design,bench,size,placement,routing,power,slack
