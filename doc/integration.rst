@@ -107,16 +107,20 @@ In that record's sign-off run (run 15), with clock-gated register files and four
 macro, the block drew 121.3 mW and dropped 12.4 mV on VDD and 12.1 mV on VSS, of which an estimate puts 5.5 mV
 below M9. The flow keeps two M5 straps a macro, for which the estimate reads 1.82% and 1.80%. The drop follows
 the power, so the grid holds 3% up to about 205 mW with the same spread. The whole sign-off of the gated base
-(run 011) read 120.5 mW and 1.65% on VDD and 1.71% on VSS, and that of the release base (flow of commit 9ee0c9d,
-on the frozen core) 121.8 mW and 1.70% on VDD and 1.54% on VSS.
+(run 011) read 120.5 mW and 1.65% on VDD and 1.71% on VSS, that of release 1.0's base (flow of commit 9ee0c9d,
+on the frozen core) 121.8 mW and 1.70% on VDD and 1.54% on VSS, and that of release 1.1's base (commit cb5b35c)
+128.8 mW and 1.75% on VDD and 1.55% on VSS.
 
 Revisions
 ---------
 
-The 1.41 GHz revision is the base's routed layout with ECO rounds applied. Its outline, pins, macros, power grid,
-clock tree and logic are the base's, so the top's placement, supply, clock and reset plans hold for both, and only
-the clock period and the port budgets that follow it change (40% and 50% of 709.2 ps, 283.7 and 354.6 ps). Round 1
-on the gated base changed the threshold of 29 cells and nothing else; on the release base it changed the
-threshold of 87 cells and nothing else, and left setup 5.1 ps short at 709.2 ps at the slow corner on two
-internal endpoints of the vertical filter, so the revision is not signed off. Its port budgets at 709.2 ps
-are met.
+The 1.41 GHz revision is the base's routed layout after ECO rounds, with the base's outline, pins, macros, power
+grid, clock tree and logic, so the top's placement, supply, clock and reset plans hold for both. Only the clock
+period and the port budgets that follow it change (40% and 50% of 709.2 ps, 283.7 and 354.6 ps). The pin
+geometry above is that of both revisions from release 1.1 on.
+
+From release 1.1 the base is built for the revision's period (specification, ECO revision), and round 1 found no
+path under its aim, so the revision's layout, GDS, LEF, netlist and SPEF are the base's, and its Liberty views
+and SDC differ by the period alone. In release 1.0 round 1 changed the threshold of 87 cells and left setup
+5.1 ps short at 709.2 ps at the slow corner on two internal endpoints of the vertical filter, and its pins stood
+half outside the die.

@@ -54,6 +54,9 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 44  routed repair        2            +26.5      0         +10.0       4,505 edges  0+0    16,213      ``017-base-for-the-revision.rst``
 45  sign-off slack       2            +35.1      0         +9.9        n/a          n/a    16,213      ``017-base-for-the-revision.rst``
 46  sign-off slack       2            +32.1      0         +9.7        n/a          n/a    16,213      ``017-base-for-the-revision.rst``
+47  whole sign-off       2            +32.1      0         +9.7        n/a          2      16,213      ``018-release-1.1-run.rst``
+48  ECO round            2            +6.1       0         +9.7        n/a          0+0    16,213      ``018-release-1.1-run.rst``
+49  whole sign-off, ECO  2            +6.0       0         +9.7        n/a          2      16,213      ``018-release-1.1-run.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
@@ -78,7 +81,10 @@ at 690 ps with the 26 ps setup margin on release 1.0's pins, run 41 the netlist 
 late derate of 1.10. Runs 42 to 44 have the pins inside the die: run 42 as the flow then stood, run 43 with no
 rows in the strip under the keep-out, run 44 with the router's second seed as well, which is the flow of commit
 6e7f15e. Runs 41 to 43 are on placement estimates, since extraction refused their layouts; the others are on the
-flow's own extraction. Runs 45 and 46 are sign-off's parasitics and slack of runs 40 and 44.
+flow's own extraction. Runs 45 and 46 are sign-off's parasitics and slack of runs 40 and 44. Runs 47 to 49 are
+the release run of commit cb5b35c: the base's whole sign-off (``SIGNOFF FAIL``, drc), the ECO round at 709.2 ps
+on the round's own timer, which changed nothing, and the revision's whole sign-off (``SIGNOFF FAIL``, frozen and
+drc); their DRC column gives sign-off's markers.
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares a run with. It is
 written by that command (``signoff run signoff/mokolo_scl.toml --only design,bench,size,placement,routing,power,slack
