@@ -516,8 +516,9 @@ close there. That strip has no rows (Floorplan).
 The revision's rounds need no threshold swaps on this base, so its SLVT share is the base's. On release 1.0's
 base round 1 took 87 swaps, 0.08 points of the share.
 
-The base therefore meets 709.2 ps on its own, and a round finds no path under its aim of +3 ps. It then keeps
-the base's layout as the revision's, and its instance count is 0. The round's timer counts the port budgets as
+The base therefore meets 709.2 ps on its own (+6.0 ps at SS in release 1.1's sign-off of the revision), and a
+round finds no path under its aim of +3 ps. It then keeps the base's layout as the revision's, and its instance
+count is 0. Sign-off's frozen check cannot judge such a revision, since its start is the final layout itself. The round's timer counts the port budgets as
 sign-off does (ECO revision, Port budgets).
 
 The register file clock gates are part of the frozen tree, so an enable path that missed at 709.2 ps
