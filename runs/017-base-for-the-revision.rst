@@ -52,13 +52,13 @@ repair's buffers (397 in release 1.0). Tried on that layout:
 change                                                   overflow         route
 ======================================================== ================ ===================================
 router seed 2                                            12,263 tracks    90 violations after the first route
-placement density 0.60                                   placement the same: the density's floor is 0.655
-corridor blockages kept through the placement's repair   placement byte for byte the same
+placement density 0.60                                   same placement   the density's floor is 0.655
+corridor blockages kept through the placement's repair   same placement   byte for byte
 global route adjustment 0.3 on M2 to M7                  18,336 tracks    63 violations
 wires off the tracks (``-spread_off_track``)             12,263 tracks    78 violations
 the strip's capacity halved in global routing            44,123 tracks    setup -176.2 ps, stopped
 no setup margin in the global route's repair             12,993 tracks    stopped
-routability-driven timed placement                       placement byte for byte the same
+routability-driven timed placement                       same placement   byte for byte
 release 1.0's pins (run 40 again, 8 threads)             8,397 tracks     the same layout as run 40, 1 marker
 **no rows in the strip under the keep-out** (run 43)     6,136 tracks     7 markers, extraction refused
 the same, router seed 2 (run 44)                         6,136 tracks     0 markers

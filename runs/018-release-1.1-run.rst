@@ -18,8 +18,10 @@ nine own checks                            2 min       9 passed, 0 pending, 0 fa
 ECO round 1, count, SLVT, equivalence      1 min       no path under +3 ps; the round kept the base's layout;
                                                        0 instances; 16.4% SLVT; equal to the base
 revision's views                           1 min       GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC
-revision's whole sign-off (``--record``)   64 min    ``SIGNOFF FAIL mokolo_scl_eco: 26 passed; failed: frozen, drc``
-revision's clock check and layout gate     not run   make stopped at the sign-off's failure; run by hand on the run's build right after, both passed
+revision's whole sign-off (``--record``)   64 min      ``SIGNOFF FAIL mokolo_scl_eco: 26 passed; failed: frozen,
+                                                       drc``
+revision's clock check and layout gate     not run     make stopped at the sign-off's failure; run by hand on
+                                                       the run's build right after, both passed
 ========================================== =========== ============================================================
 
 The base
