@@ -17,7 +17,7 @@ BANKS = 44
 CONTEXTS = 4
 CHAINS = 16
 KEEPOUT_LAYERS = [f"M{index}" for index in range(1, 8)]
-SIGNAL_LAYERS = "M1-M7"
+SIGNAL_LAYERS = "M2-M7"
 
 # pin edge of the register files for each orientation: the LEF puts every pin on the left edge
 PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}

@@ -9,39 +9,55 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set route_options {}
 stage_hook detailed_route
 
-# OR2x2 and OR2x4 (pin B) and BUFx4f (pin A) have a short M1 arm on their input pin over a V0 cut that the LEF
-# leaves out. At every other site the cut lies on an M1 track, and the router can then run M1 along that track
-# across the arm, which leaves M1 wider than the cut both ways (the kit's rule V0.M1.AUX.3). Such cells are
-# mirrored in place, which puts the cut between two tracks.
+# Many cells have a V0 cut under a horizontal M1 arm of a signal pin, an arm no wider than the cut, and the
+# abstract leaves the cut out. Where such a cut lies on an M1 track, the M1 of a V1 landing on that track (18 x 22
+# nm), or an M1 wire along it, covers the cut's whole width and runs beyond the arm, so that M1 is no longer as
+# wide as the cut across the arm (the kit's rule V0.M1.AUX.3). flow/arm_cuts.py lists the cuts from the kit's
+# cell layouts; every cell whose mirror image puts fewer of them on an M1 track is mirrored in place. Signal
+# routing starts at M2 (SIGNAL_LAYERS), so the router draws no M1 wire beside a pin either.
+source $build/arm_cuts.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M1]] getGridPatternX 0] track_origin - track_step
+proc cuts_on_track {xs edge sense} {
+  global track_origin track_step
+  set count 0
+  foreach x $xs {
+    if {($edge + $sense * $x - $track_origin) % $track_step == 0} {
+      incr count
+    }
+  }
+  return $count
+}
 set mirrored 0
+set left_on_track 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^OR2x[24]_} $master]} {
-    set cut [expr {round(0.063 * $dbu)}]
-  } elseif {[string match BUFx4f_* $master]} {
-    set cut [expr {round(0.081 * $dbu)}]
-  } else {
-    continue
-  }
+  if {![info exists arm_cuts($master)]} continue
+  set xs [lmap x $arm_cuts($master) { expr {round($x * $dbu / 1000.0)} }]
   set box [$inst getBBox]
-  set origin [list [$box xMin] [$box yMin]]
   set orient [$inst getOrient]
   if {$orient in {R0 MX}} {
-    set x [expr {[$box xMin] + $cut}]
+    set now [cuts_on_track $xs [$box xMin] 1]
+    set other [cuts_on_track $xs [$box xMax] -1]
+  } elseif {$orient in {MY R180}} {
+    set now [cuts_on_track $xs [$box xMax] -1]
+    set other [cuts_on_track $xs [$box xMin] 1]
   } else {
-    set x [expr {[$box xMax] - $cut}]
+    error "route: [$inst getName] in orientation $orient"
   }
-  if {($x - $track_origin) % $track_step == 0} {
+  if {$other < $now} {
+    set origin [list [$box xMin] [$box yMin]]
     $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
     $inst setLocation {*}$origin
     incr mirrored
+    incr left_on_track $other
+  } else {
+    incr left_on_track $now
   }
 }
 check_placement
-puts "route: $mirrored cells mirrored"
+puts "route: $mirrored cells mirrored, $left_on_track cuts under arms left on an M1 track"
 
 # nets that meet several pins of one register file: the router joins such a column of pins by one wire beside
 # the macro with a via on each pin's stub, 144 nm apart, and in runs 29 and 32 it brought the driver of 21 write

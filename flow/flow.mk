@@ -6,8 +6,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
 
-# placement
-SIGNAL_LAYERS = M1-M7
+# placement; signal routing starts at M2: M1 is reached only through V1 landings on the cells' pins, since the
+# router's M1 wires beside or across a pin's shapes cover V0 cuts that the cells' abstracts leave out (the kit's
+# rule V0.M1.AUX.3; flow/detailed_route.tcl)
+SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 PLACE_DENSITY = 0.65
 PORT_BUFFER = BUFx2_ASAP7_75t_R
@@ -123,7 +125,7 @@ REGISTER_FILE_GATE = ICGx3_ASAP7_75t_R
 HOLD_MARGIN = 10
 
 # routing and fill: share of each layer's capacity that global routing keeps back
-ROUTING_ADJUSTMENT = M1 0.6 M2-M7 0.25
+ROUTING_ADJUSTMENT = M2-M7 0.25
 KEEPOUT_ROUTING_BAND = 4
 ROUTE_TIME_LIMIT = 3600
 # with seed 1 the router left 7 markers in one knot of eight-input gates at the corner of a northern bank
@@ -170,8 +172,13 @@ $(BUILD_DIR)/5_1_global_route.odb: $(FLOW_STAMPS)/global_route.md5
 	@cat $(BUILD_DIR)/reports/5_1_global_route_summary.txt
 
 # detailed route and fill
-$(FLOW_STAMPS)/route.md5: $(BUILD_DIR)/5_1_global_route.odb FORCE
-	$(call flow_stamp,$(BUILD_DIR)/5_1_global_route.def flow/detailed_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,detailed_route) $(call FLOW_HOOK,wiring),$(ROUTE_TIME_LIMIT) $(ROUTE_SEED) $(SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(FILL_CELLS))
+$(FLOW_STAMPS)/route.md5: $(BUILD_DIR)/5_1_global_route.odb $(BUILD_DIR)/arm_cuts.tcl FORCE
+	$(call flow_stamp,$(BUILD_DIR)/5_1_global_route.def $(BUILD_DIR)/arm_cuts.tcl flow/detailed_route.tcl $(FLOW_SETUP) $(call FLOW_HOOK,detailed_route) $(call FLOW_HOOK,wiring),$(ROUTE_TIME_LIMIT) $(ROUTE_SEED) $(SETUP_MARGIN) $(ROUTED_HOLD_MARGIN) $(FILL_CELLS))
+
+# V0 cuts under the cells' horizontal pin arms, from the kit's cell layouts
+$(BUILD_DIR)/arm_cuts.tcl: flow/arm_cuts.py
+	@mkdir -p $(@D)
+	$(GDS_RUN) flow/arm_cuts.py --platform $(PLATFORM_DIR) --output $@
 
 $(BUILD_DIR)/6_final.odb: $(FLOW_STAMPS)/route.md5
 	$(LAYOUT_RUN) flow/detailed_route.tcl > $(FLOW_LOGS)/detailed_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/detailed_route.log; exit 1; }
