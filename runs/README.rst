@@ -57,6 +57,8 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 47  whole sign-off       2            +32.1      0         +9.7        n/a          2      16,213      ``018-release-1.1-run.rst``
 48  ECO round            2            +6.1       0         +9.7        n/a          0+0    16,213      ``018-release-1.1-run.rst``
 49  whole sign-off, ECO  2            +6.0       0         +9.7        n/a          2      16,213      ``018-release-1.1-run.rst``
+50  whole sign-off       2            +33.2      0         +9.4        3,642 edges  0      16,213      ``019-v0-cuts-under-pin-arms.rst``
+51  ECO round            2            +7.0       0         +9.4        n/a          n/a    16,213      ``019-v0-cuts-under-pin-arms.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
@@ -84,7 +86,9 @@ rows in the strip under the keep-out, run 44 with the router's second seed as we
 flow's own extraction. Runs 45 and 46 are sign-off's parasitics and slack of runs 40 and 44. Runs 47 to 49 are
 the release run of commit cb5b35c: the base's whole sign-off (``SIGNOFF FAIL``, drc), the ECO round at 709.2 ps
 on the round's own timer, which changed nothing, and the revision's whole sign-off (``SIGNOFF FAIL``, frozen and
-drc); their DRC column gives sign-off's markers.
+drc); their DRC column gives sign-off's markers. Run 50 is the flow of commit b6267e0, signal routing from M2 with the cells
+mirrored by their arm cuts, on release 1.1's netlist, and its whole sign-off without ``--record``; run 51 is the
+ECO round at 709.2 ps on it, which changed nothing.
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares a run with. It is
 written by that command (``signoff run signoff/mokolo_scl.toml --only design,bench,size,placement,routing,power,slack
