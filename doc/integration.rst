@@ -12,10 +12,11 @@ estimate.
 Placement at the top
 --------------------
 
-The outline is fixed at RTL freeze and never grows. Signal pins are on M4 (west and east) and M5 (north and
-south). The supply pins are the M8 and M9 straps of the block's top mesh, so the top's mesh must cross them on
-M9 and connect by vias from M9 down to M8 wherever the two overlap. Signal routing inside the block stops at
-M7, and the top may route over the block on M8 and M9 only where its own supply does not need the tracks.
+The outline is fixed at RTL freeze and never grows. Signal pins are on M4 (west and east) and M5 (north and south).
+The supply pins are the M8 and M9 straps of the block's top mesh, so the top's mesh must cross them on M9 and
+connect by vias from M9 down to M8 wherever the two overlap. Signal routing inside the block runs on M2 to M7: M1
+holds only the cells' own shapes, the rails and the M1 of V1 landings on pins. The top may route over the block
+on M8 and M9 only where its own supply does not need the tracks.
 
 The 30 x 30 um keep-out, a third of the height up from the south edge and centred left to right, holds the
 decoder cluster's process and temperature monitor. The block leaves it free of cells, routing on M1 to M7 and
