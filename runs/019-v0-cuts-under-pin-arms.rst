@@ -57,6 +57,10 @@ placement to GDS and views in 6 minutes at 8 layout threads:
 * a scan of the routed DEF for V1 landings exactly over an arm's cut, run by hand and not kept in the repository,
   found none, as on release 1.1's layout, whose markers came from M1 wires.
 
+The router's first seed, which had left 7 markers at a northern bank's corner when signal routing started at M1
+(run record "Base for the 1.41 GHz revision"), routed run 50's global routes with 0 markers and setup +27.7 ps
+(``ROUTE_SEED=1``, 4 layout threads, the same global routes byte for byte). The flow keeps the second seed.
+
 The nine own checks passed (``make -f checks/checks.mk checks BUILD_DIR=build/m2``): SLVT 19.4% (21,734 of
 112,059 cells; release 1.1 16.4%), utilization 73.69%, clock skew 39.0 ps at SS, gate means over 27.2 ps,
 register file lead 63.9 ps least at SS and 35.6 ps at FF, layout gate setup +26.4 ps and hold +9.7 ps.

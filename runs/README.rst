@@ -59,6 +59,9 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 49  whole sign-off, ECO  2            +6.0       0         +9.7        n/a          2      16,213      ``018-release-1.1-run.rst``
 50  whole sign-off       2            +33.2      0         +9.4        3,642 edges  0      16,213      ``019-v0-cuts-under-pin-arms.rst``
 51  ECO round            2            +7.0       0         +9.4        n/a          n/a    16,213      ``019-v0-cuts-under-pin-arms.rst``
+52  whole sign-off       2            +33.2      0         +9.4        n/a          0      16,213      ``020-release-1.1-second-run.rst``
+53  ECO round            2            +7.0       0         +9.4        n/a          0+0    16,213      ``020-release-1.1-second-run.rst``
+54  whole sign-off, ECO  2            +7.1       0         +9.4        n/a          0      16,213      ``020-release-1.1-second-run.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
@@ -79,18 +82,20 @@ with a register file lead tolerance of 40 ps. Its slacks are on
 placement estimates, since extraction refused the layout with its short.
 
 Runs 40 to 46 build the base for the 1.41 GHz revision, with slacks at 735.3 ps. Run 40 is the netlist synthesized
-at 690 ps with the 26 ps setup margin on release 1.0's pins, run 41 the netlist synthesized at 709.2 ps with a
-late derate of 1.10. Runs 42 to 44 have the pins inside the die: run 42 as the flow then stood, run 43 with no
-rows in the strip under the keep-out, run 44 with the router's second seed as well, which is the flow of commit
-6e7f15e. Runs 41 to 43 are on placement estimates, since extraction refused their layouts; the others are on the
-flow's own extraction. Runs 45 and 46 are sign-off's parasitics and slack of runs 40 and 44. Runs 47 to 49 are
-the release run of commit cb5b35c: the base's whole sign-off (``SIGNOFF FAIL``, drc), the ECO round at 709.2 ps
-on the round's own timer, which changed nothing, and the revision's whole sign-off (``SIGNOFF FAIL``, frozen and
-drc); their DRC column gives sign-off's markers. Run 50 is the flow of commit b6267e0, signal routing from M2 with the cells
+at 690 ps with the 26 ps setup margin on release 1.0's pins, run 41 the netlist synthesized at 709.2 ps with a late
+derate of 1.10. Runs 42 to 44 have the pins inside the die: run 42 as the flow then stood, run 43 with no rows in
+the strip under the keep-out, run 44 with the router's second seed as well, which is the flow of commit 6e7f15e.
+Runs 41 to 43 are on placement estimates, since extraction refused their layouts; the others are on the flow's own
+extraction. Runs 45 and 46 are sign-off's parasitics and slack of runs 40 and 44. Runs 47 to 49 are the release run
+of commit cb5b35c: the base's whole sign-off (``SIGNOFF FAIL``, drc), the ECO round at 709.2 ps on the round's own
+timer, which changed nothing, and the revision's whole sign-off (``SIGNOFF FAIL``, frozen and drc); their DRC
+column gives sign-off's markers. Run 50 is the flow of commit b6267e0, signal routing from M2 with the cells
 mirrored by their arm cuts, on release 1.1's netlist, and its whole sign-off without ``--record``; run 51 is the
-ECO round at 709.2 ps on it, which changed nothing.
+ECO round at 709.2 ps on it, which changed nothing. Runs 52 to 54 are the second release run of release 1.1, of
+commit 7bc5be2, whose base is byte for byte run 50: the base's whole sign-off (``SIGNOFF PASS``), the ECO round,
+which changed nothing, and the revision's whole sign-off (``SIGNOFF OPEN``, frozen).
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares a run with. It is
 written by that command (``signoff run signoff/mokolo_scl.toml --only design,bench,size,placement,routing,power,slack
---record``), here from the routed design of commit 5b8f524, and is committed as written. ``make signoff``
-writes it again from a whole run.
+--record``), and ``make signoff`` writes it again from each whole run. The committed file is the one that the
+second release run of release 1.1 (commit 7bc5be2, runs 52 and 54) wrote, as written.
