@@ -106,11 +106,12 @@ The static drop limit is 3% of the supply (21 mV) on each rail at the typical co
 top. Of the 21 mV, 8 mV is for the top mesh with its via stacks and 13 mV for the lower grid and the macro hookup.
 In that record's sign-off run (run 15), with clock-gated register files and four M5 straps of each net over every
 macro, the block drew 121.3 mW and dropped 12.4 mV on VDD and 12.1 mV on VSS, of which an estimate puts 5.5 mV
-below M9. The flow keeps two M5 straps a macro, for which the estimate reads 1.82% and 1.80%. The drop follows
-the power, so the grid holds 3% up to about 205 mW with the same spread. The whole sign-off of the gated base
-(run 011) read 120.5 mW and 1.65% on VDD and 1.71% on VSS, that of release 1.0's base (flow of commit 9ee0c9d,
-on the frozen core) 121.8 mW and 1.70% on VDD and 1.54% on VSS, and that of release 1.1's base (commit cb5b35c)
-128.8 mW and 1.75% on VDD and 1.55% on VSS.
+below M9. The flow keeps two M5 straps a macro, for which the estimate reads 1.82% and 1.80%. The drop follows the
+power, so the grid holds 3% up to about 205 mW with the same spread. The whole sign-off of the gated base (run 011)
+read 120.5 mW and 1.65% on VDD and 1.71% on VSS, that of release 1.0's base (flow of commit 9ee0c9d, on the frozen
+core) 121.8 mW and 1.70% on VDD and 1.54% on VSS, that of release 1.1's first run (commit cb5b35c) 128.8 mW and
+1.75% on VDD and 1.55% on VSS, and that of release 1.1 (commit 7bc5be2, signal routing from M2) 131.5 mW and 1.68%
+on VDD and 1.59% on VSS, with 134.2 mW and 1.71% and 1.62% for the revision at 709.2 ps.
 
 Revisions
 ---------

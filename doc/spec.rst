@@ -511,15 +511,16 @@ and path delay groups keep over 80 ps at 709.2 ps. The margin costs no SLVT shar
 and no cell count (111,150 placed standard cells against 111,401), and the cells grew by 0.9% in area (20,772
 against 20,583 um2). Its cost is wiring. The repair's buffers filled the strip between the keep-out and the
 southern bank row, through which every wire to the banks under the keep-out must pass, and the router could not
-close there. That strip has no rows (Floorplan).
+close there. That strip has no rows (Floorplan). Signal routing from M2 (run record "V0 cuts under pin arms") later
+raised the share to 19.4% and the cells to 112,059 and 21,045 um2, with 12.6 points of the cap to spare.
 
 The revision's rounds need no threshold swaps on this base, so its SLVT share is the base's. On release 1.0's
 base round 1 took 87 swaps, 0.08 points of the share.
 
-The base therefore meets 709.2 ps on its own (+6.0 ps at SS in release 1.1's sign-off of the revision), and a
-round finds no path under its aim of +3 ps. It then keeps the base's layout as the revision's, and its instance
-count is 0. Sign-off's frozen check cannot judge such a revision, since its start is the final layout itself. The round's timer counts the port budgets as
-sign-off does (ECO revision, Port budgets).
+The base therefore meets 709.2 ps on its own (+7.1 ps at SS in release 1.1's sign-off of the revision), and a round
+finds no path under its aim of +3 ps. It then keeps the base's layout as the revision's, and its instance count is
+0. Sign-off's frozen check cannot judge such a revision, since its start is the final layout itself. The round's
+timer counts the port budgets as sign-off does (ECO revision, Port budgets).
 
 The register file clock gates are part of the frozen tree, so an enable path that missed at 709.2 ps
 could be repaired only ahead of the gate.
