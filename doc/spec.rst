@@ -367,7 +367,9 @@ only the builder's setting. The SRAM clock pins are placed on it to arrive about
 registers at the slow corner and at least 30 ps ahead at the fast corner. With at least 45 um of spine between
 a port and any bank, that meets the macros' 50 ps input hold without delay cells, and the read path gains the
 same time. Clock gates (``scl_clock_gate``, test enable on ``scan_en``) cover the coefficient tables, slot state,
-update ports, lanes and pipeline stages.
+update ports, lanes and pipeline stages. The tree balances the branches behind them with the free ones. On
+release 1.1's routed base the gated registers' mean arrival is 0.8 ps ahead of the free branches' at SS and
+0.4 ps behind at FF, and the gates' own mean arrivals spread over 27.2 ps, within the 39.0 ps of all registers.
 
 Each register file's read clock and write clock have a clock gate of their own inside the SRAM wrapper
 (``u_rd_gate`` enabled by the read enable, ``u_wr_gate`` by the write enable, test enable on ``scan_en``), 96

@@ -94,6 +94,8 @@ mirrored by their arm cuts, on release 1.1's netlist, and its whole sign-off wit
 ECO round at 709.2 ps on it, which changed nothing. Runs 52 to 54 are the second release run of release 1.1, of
 commit 7bc5be2, whose base is byte for byte run 50: the base's whole sign-off (``SIGNOFF PASS``), the ECO round,
 which changed nothing, and the revision's whole sign-off (``SIGNOFF OPEN``, frozen).
+Records ``021-gated-branches-on-release-1.1.rst`` and ``022-frozen-check-retried.rst`` read the databases of runs
+52 to 54 again, and add no rows.
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares a run with. It is
 written by that command (``signoff run signoff/mokolo_scl.toml --only design,bench,size,placement,routing,power,slack
