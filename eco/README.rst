@@ -76,16 +76,18 @@ A round
    Where the faults lie only on nets that the round did not give the router, the next plan takes changes of
    threshold alone, which keep every wire: on the base of commit 9ee0c9d the route of 23 nets left 96 opens on
    port nets in two attempts. The third and last attempt always takes changes of threshold alone, since with the
-   port budgets of sign-off the plans on the release base chose a resize again in each attempt. No resize or buffer has been routed clean on the base by this script (record "ECO
-   trial round at 1.41 GHz"), so in practice a round closes with changes of threshold alone, and a plan with
-   resizes or buffers costs a layout session or two more. The cause, found in trials beside the release run
-   (record "Release run of commit bf70d7e", route trials): the router left the nets of every resized cell
-   without wire, and where it did route them, in the layout tool's own edit session, it took up the wires of
-   port nets whose pins stand half outside the die and of bank 40's write mask nets and did not route them
-   again. A round that copies every net's wires off the design before the route and gives them back to the nets
-   that the route broke without being given them routed round 1's 7 resizes clean (branch
-   ``trial/eco-session-route``, not in release 1.0); the resize of the walker's hold buffer still did not
-   route.
+   port budgets of sign-off the plans on the release base chose a resize again in each attempt. On release 1.0's
+   base no resize or buffer routed clean by this script (record "ECO trial round at 1.41 GHz"). The cause, found
+   in trials beside that release run (record "Release run of commit bf70d7e", route trials): the router left the
+   nets of every resized cell without wire, and where it did route them, in the layout tool's own edit session, it
+   took up the wires of port nets whose pins stood half outside the die and of bank 40's write mask nets and did
+   not route them again. A round that copied every net's wires off the design before the route and gave them back
+   to the nets that the route broke without being given them routed round 1's 7 resizes clean (branch
+   ``trial/eco-session-route``, not in release 1.0); the resize of the walker's hold buffer still did not route.
+   On release 1.1's base, with the pins inside the die and signal routing from M2, two trial rounds with a raised
+   aim routed 5 and 20 resizes clean at the first attempt without that method, and sign-off's frozen and routing
+   checks passed on the second (record "ECO trial rounds on release 1.1's base"). Their plans took no buffer, so
+   buffers are untested there.
 5. The round is extracted as sign-off extracts it and timed again (``timing.tcl``), and ``summary.txt`` gives
    the slack before and after, the instances touched and the SLVT share.
 
