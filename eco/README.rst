@@ -86,8 +86,8 @@ A round
    ``trial/eco-session-route``, not in release 1.0); the resize of the walker's hold buffer still did not route.
    On release 1.1's base, with the pins inside the die and signal routing from M2, two trial rounds with a raised
    aim routed 5 and 20 resizes clean at the first attempt without that method, and sign-off's frozen and routing
-   checks passed on the second (record "ECO trial rounds on release 1.1's base"). Their plans took no buffer, so
-   buffers are untested there.
+   checks passed on the second (record "ECO trial rounds on release 1.1's base"). Their plans took no buffer; a
+   third trial, offered buffers alone, routed its one buffer clean.
 5. The round is extracted as sign-off extracts it and timed again (``timing.tcl``), and ``summary.txt`` gives
    the slack before and after, the instances touched and the SLVT share.
 

@@ -64,6 +64,7 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 54  whole sign-off, ECO  2            +7.1       0         +9.4        n/a          0      16,213      ``020-release-1.1-second-run.rst``
 55  ECO round (trial)    2            +11.2      0         +9.4        n/a          0+0    16,213      ``023-eco-trial-rounds-on-release-1.1.rst``
 56  ECO round (trial)    2            +11.8      0         +9.4        n/a          0+0    16,213      ``023-eco-trial-rounds-on-release-1.1.rst``
+57  ECO round (trial)    2            +7.0       0         +9.4        n/a          0+0    16,213      ``023-eco-trial-rounds-on-release-1.1.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
@@ -98,8 +99,9 @@ commit 7bc5be2, whose base is byte for byte run 50: the base's whole sign-off (`
 which changed nothing, and the revision's whole sign-off (``SIGNOFF OPEN``, frozen).
 Records ``021-gated-branches-on-release-1.1.rst`` and ``022-frozen-check-retried.rst`` read the databases of runs
 52 to 54 again, and add no rows.
-Runs 55 and 56 are trial ECO rounds on the base of runs 52 to 54 with the aim raised to +20 and +35 ps, to route
-resizes on the base with the pins inside the die; they are not part of the release.
+Runs 55 to 57 are trial ECO rounds on the base of runs 52 to 54 with the aim raised to +20 and +35 ps, the third
+at +20 ps with buffers alone on offer, to route resizes and buffers on the base with the pins inside the die; they
+are not part of the release.
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares a run with. It is
 written by that command (``signoff run signoff/mokolo_scl.toml --only design,bench,size,placement,routing,power,slack
