@@ -176,19 +176,17 @@ module scl_regs
           state <= ST_EXECUTE;
         end
         ST_EXECUTE: begin
-          if (is_read || setup_refuse || coef_refuse) begin
-            state <= ST_RESPOND;
-          end else if (bank_access) begin
+          if (bank_access) begin
             state <= ST_BANK;
           end else if (context_access) begin
             state <= ST_CONTEXT_WAIT;
           end else begin
-            state <= ST_IDLE;
+            state <= ST_RESPOND;
           end
         end
         ST_BANK: begin
           if (bank_test_done) begin
-            state <= ST_IDLE;
+            state <= ST_RESPOND;
           end
         end
         ST_CONTEXT_WAIT: begin
@@ -200,7 +198,7 @@ module scl_regs
         end
         ST_CONTEXT: begin
           if (ctx_test_done) begin
-            state <= ST_IDLE;
+            state <= ST_RESPOND;
           end
         end
         default: begin
@@ -224,14 +222,21 @@ module scl_regs
     end
   end
 
-  // response
+  // response: read data, a refusal, or word of kind write for an accepted write, which the ring
+  // node takes as the end of the command and does not send
   logic [31:0] read_value;
 
   assign rsp_push = (state == ST_RESPOND) && fifo_ready && !response_lost && !rsp_full;
 
   always_ff @(posedge clk) begin
     if (state == ST_EXECUTE) begin
-      rsp_word.kind <= is_read ? KIND_RESPONSE : KIND_ERROR;
+      if (is_read) begin
+        rsp_word.kind <= KIND_RESPONSE;
+      end else if (setup_refuse || coef_refuse) begin
+        rsp_word.kind <= KIND_ERROR;
+      end else begin
+        rsp_word.kind <= KIND_WRITE;
+      end
       rsp_word.addr <= cmd_addr;
       rsp_word.data <= is_read ? read_value : 32'd1;
     end else if (context_refuse) begin

@@ -15,13 +15,18 @@ module scl_ring_node
   input  logic rsp_empty
 );
 
+  // One command is unfinished at a time, so a waiting response or returned read is always the one
+  // that the next frame for this node can follow: the node takes that frame in the slot in which
+  // the output leaves. With more commands open, responses could wait behind each other while a
+  // master fills every slot with frames that the node must pass.
   typedef enum logic [1:0] {
-    READ_NONE = 2'd0,
-    READ_WAIT = 2'd1,
-    READ_RETURN = 2'd2
-  } read_state_e;
+    COMMAND_NONE = 2'd0,
+    COMMAND_WRITE = 2'd1,
+    COMMAND_READ = 2'd2,
+    COMMAND_RETURN = 2'd3
+  } command_state_e;
 
-  read_state_e read_state;
+  command_state_e command_state;
   logic [15:0] read_addr;
   logic [31:0] read_data;
 
@@ -29,54 +34,65 @@ module scl_ring_node
   logic is_write;
   logic is_read;
   logic open;
+  logic executed;
+  logic response_waiting;
+  logic output_waiting;
   logic take;
-  logic slot_free;
+  logic send;
   logic return_read;
   logic send_response;
-  logic response_ends_read;
 
   // frame decode
   assign for_node = frame_in.valid && (frame_in.addr[15:10] == NODE_ID);
   assign is_write = frame_in.kind == KIND_WRITE;
   assign is_read = frame_in.kind == KIND_READ;
   assign open = core_rst_n && fifo_ready && !cmd_full;
-  assign take = for_node && open && (is_write || (is_read && read_state == READ_NONE));
+
+  // an accepted write comes back as a word of kind write, which takes no slot
+  assign executed = fifo_ready && !rsp_empty && (rsp_word.kind == KIND_WRITE);
+  assign response_waiting = fifo_ready && !rsp_empty && (rsp_word.kind != KIND_WRITE);
+  assign output_waiting = (command_state == COMMAND_RETURN) || response_waiting;
+
+  // take, and the slot for an output
+  assign take = for_node && open && (is_write || is_read)
+              && ((command_state == COMMAND_NONE) || executed || output_waiting);
+  assign send = output_waiting && (!frame_in.valid || take);
+  assign return_read = send && (command_state == COMMAND_RETURN);
+  assign send_response = send && (command_state != COMMAND_RETURN);
 
   assign cmd_push = take;
   assign cmd_word.kind = frame_in.kind;
   assign cmd_word.addr = frame_in.addr[9:0];
   assign cmd_word.data = frame_in.data;
+  assign rsp_pop = send_response || executed;
 
-  // slot use, a returned read ahead of responses
-  assign slot_free = !frame_in.valid || take;
-  assign return_read = (read_state == READ_RETURN) && slot_free;
-  assign send_response = fifo_ready && !rsp_empty && slot_free && (read_state != READ_RETURN);
-  assign rsp_pop = send_response;
-  assign response_ends_read = (rsp_word.kind == KIND_RESPONSE) || ((rsp_word.kind == KIND_ERROR) && (rsp_word.data == 32'd2));
-
-  // outstanding read
+  // unfinished command
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      read_state <= READ_NONE;
+      command_state <= COMMAND_NONE;
+    end else if (take) begin
+      command_state <= is_read ? COMMAND_READ : COMMAND_WRITE;
     end else begin
-      case (read_state)
-        READ_NONE: begin
-          if (take && is_read) begin
-            read_state <= READ_WAIT;
-          end
-        end
-        READ_WAIT: begin
+      case (command_state)
+        COMMAND_READ: begin
           // the response FIFO is cleared whenever fifo_ready falls, so the read goes back to the master
           if (!core_rst_n || !fifo_ready) begin
-            read_state <= READ_RETURN;
-          end else if (send_response && response_ends_read) begin
-            read_state <= READ_NONE;
+            command_state <= COMMAND_RETURN;
+          end else if (send_response) begin
+            command_state <= COMMAND_NONE;
+          end
+        end
+        COMMAND_WRITE: begin
+          if (!core_rst_n || !fifo_ready || send_response || executed) begin
+            command_state <= COMMAND_NONE;
+          end
+        end
+        COMMAND_RETURN: begin
+          if (return_read) begin
+            command_state <= COMMAND_NONE;
           end
         end
         default: begin
-          if (return_read) begin
-            read_state <= READ_NONE;
-          end
         end
       endcase
     end
@@ -94,7 +110,7 @@ module scl_ring_node
     if (!ring_rst_n) begin
       frame_out.valid <= 1'b0;
     end else begin
-      frame_out.valid <= (frame_in.valid && !take) || return_read || send_response;
+      frame_out.valid <= (frame_in.valid && !take) || send;
     end
   end
 
