@@ -140,6 +140,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # whose synchronizers take the metastability: each direction is bounded by one clk period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# a reset pin's assertion passes through its synchronizer's clear into the other domain's carried reset
+# synchronizer, a crossing like the others, so it is bounded by one clk period too, ahead of the pin's own bound
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
 # no hold relation exists between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

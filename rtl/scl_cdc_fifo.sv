@@ -58,6 +58,7 @@ module scl_cdc_fifo
 
   // read side
   logic rd_request;
+  logic rd_hold;
   logic request_seen;
   logic request_seen_last;
   logic clear_grant;
@@ -67,10 +68,15 @@ module scl_cdc_fifo
   logic [PTR_W-1:0] rd_gray;
   logic [PTR_W-1:0] wr_gray_seen;
 
+  // Pushes and pops follow the hold registers, never a reset directly. A synchronized reset asserts
+  // between edges, and a push withdrawn by it could reach the pointer and the slot's bits on
+  // different sides of an edge, so the reader would take a torn word. A side can still push or pop
+  // on the edge at which its hold is set.
+
   // write side hold and clearing
   assign wr_request = !wr_rst_n || !wr_peer_rst_n;
   assign wr_clear = clear_request && grant_seen;
-  assign wr_free = !wr_hold && !wr_request;
+  assign wr_free = !wr_hold;
 
   // The request is written as one expression, so that in a four-state simulation it becomes
   // known from the grant alone. The cleared flag starts at zero in every reset of this domain.
@@ -127,7 +133,11 @@ module scl_cdc_fifo
 
   // read side hold and clearing
   assign rd_request = !rd_rst_n || !rd_peer_rst_n;
-  assign rd_free = !rd_request && !request_seen && !clear_grant;
+  assign rd_free = !rd_hold && !request_seen && !clear_grant;
+
+  always_ff @(posedge rd_clk) begin
+    rd_hold <= rd_request;
+  end
 
   scl_sync u_request_sync (
     .clk (rd_clk),
@@ -176,8 +186,9 @@ module scl_cdc_fifo
     assert (DEPTH >= 4 && (1 << ADDR_W) == DEPTH);
   end
 
+  // from an unknown start, a clear can meet the first edge of a reset, on which the hold is only being set
   property clear_only_in_hold;
-    @(posedge wr_clk) wr_clear |-> !wr_free;
+    @(posedge wr_clk) wr_clear |-> !wr_free || wr_request;
   endproperty
   assert property (clear_only_in_hold);
 

@@ -118,10 +118,22 @@ scheme = "qualified"
 from = ["u_rsp_fifo.storage"]
 reason = "a response word is read only once the synchronized write pointer shows it written, and held until read"
 
-# the clear pins of the reset synchronizers pass an assertion straight on, so the search finds each reset pin
-# at every register of its domain, and at the carried reset's synchronizer in the other one
+# the clear pins of the reset synchronizers pass an assertion straight on, so the search finds each reset pin at
+# the carried reset's synchronizer in the other domain, and at the registers of its own domain that take the
+# synchronized reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset_to_ring.stage1", "u_ring_reset_to_core.stage1"]
+modes = ["func"]
+reason = "a reset pin's assertion reaches the other domain's carried reset only through that domain's two-stage synchronizer, bounded by one clk period in the constraints"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
+to = ["u_regs.*", "u_tile_in.*", "u_hfilt.*", "u_vweight.*", "u_psum.*", "u_out.*", "u_ring_node.*",
+      "u_cmd_fifo.wr_hold", "u_cmd_fifo.clear_request", "u_cmd_fifo.wr_cleared", "u_cmd_fifo.rd_hold",
+      "u_cmd_fifo.clear_grant", "u_rsp_fifo.wr_hold", "u_rsp_fifo.clear_request", "u_rsp_fifo.wr_cleared",
+      "u_rsp_fifo.rd_hold", "u_rsp_fifo.clear_grant"]
 modes = ["func"]
-reason = "reset assertion: each reset pin clears its synchronizer at once and through it the registers of its domain, and the release reaches them only through the synchronizer's two stages"
+reason = "reset assertion inside its own domain: these registers take the synchronized reset as their synchronous reset, or as a crossing FIFO side's hold and clearing, and may see its assertion on either side of an edge; the reset lasts 16 clk and 8 ring_clk periods at least, and a FIFO side pushes and pops only as its hold register decides, so no pointer or storage register takes it"
