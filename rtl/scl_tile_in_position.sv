@@ -143,13 +143,25 @@ module scl_tile_in_position
     end
   end
 
-  // plane state: where the plane's next segment starts, and whether its last output is behind
+  // plane state: where the plane's next segment starts, and whether its last output is behind.
+  // A plane whose last row lies above the new superblock row has no segment left to set its flag,
+  // so the restart sets it.
+  logic [ROW_W-1:0] block_first_luma;
+  logic [ROW_W-1:0] block_first_chroma;
+  logic luma_above;
+  logic chroma_above;
+
+  assign block_first_luma = {1'b0, row_block_row, 6'd0};
+  assign block_first_chroma = {2'b0, row_block_row, 5'd0};
+  assign luma_above = (count_luma == '0) || (last_row_luma < block_first_luma);
+  assign chroma_above = (count_chroma == '0) || (last_row_chroma < block_first_chroma);
+
   for (genvar q = 0; q < 3; q++) begin : g_plane
     always_ff @(posedge clk) begin
       if (row_restart) begin
         plane_output[q] <= '0;
         plane_position[q] <= (q == 0) ? init_luma : init_chroma;
-        plane_finished[q] <= (q == 0) ? (count_luma == '0) : (count_chroma == '0);
+        plane_finished[q] <= (q == 0) ? luma_above : chroma_above;
       end else if (prepare_first & row_top & !row_column_zero & (row_plane == 2'(q))) begin
         plane_position[q] <= shifted_position;
       end else if (finish_segment & (current_plane == 2'(q))) begin
