@@ -95,7 +95,8 @@ Registers
 ---------
 
 A register is 32 bits at a word address ``addr[9:0]`` of node 5. Reads of unlisted addresses return 0 and
-writes to them are accepted and ignored. W1 means a write of 1 to the bit acts and a write of 0 does nothing.
+writes to them are accepted and ignored. Writes to R registers are accepted and ignored. Bits outside a
+register's fields read 0, and writes to them are ignored. W1 means a write of 1 to the bit acts and a write of 0 does nothing.
 
 ========== ============== ====== ==================================================================
 address    name           access fields
@@ -121,7 +122,8 @@ address    name           access fields
 0x020      MT_ADDR        RW     ``[5:0]`` memory (0 to 43 banks, 44 to 47 context SRAMs), ``[14:8]`` word
 0x021      MT_WDATA_LO    RW     test write data bits 31 to 0
 0x022      MT_WDATA_HI    RW     test write data bits 63 to 32
-0x023      MT_CMD         W      1 reads the word into MT_RDATA, 2 writes MT_WDATA to it; reads 0
+0x023      MT_CMD         W      1 reads the word into MT_RDATA, 2 writes MT_WDATA to it, other values do
+                                 nothing; reads 0
 0x024      MT_RDATA_LO    R      test read data bits 31 to 0
 0x025      MT_RDATA_HI    R      test read data bits 63 to 32
 0x030      ID             R      ``0x53434C00`` plus ``LANES``
@@ -133,7 +135,7 @@ address    name           access fields
 
 Setup registers (0x002 to 0x011) read back the pending copy. Coefficients read back as written, sign-extended
 to 32 bits. The word addresses of a memory are 0 to 127 for a bank and 0 to 63 for a context SRAM; higher
-bits of ``MT_ADDR[14:8]`` are ignored for a context SRAM.
+bits of ``MT_ADDR[14:8]`` are ignored for a context SRAM. MT_CMD on memory 48 to 63 does nothing.
 
 STATUS
 ~~~~~~
@@ -184,10 +186,9 @@ context SRAM read and write of one row           Inside the tile input stage the
                                                  read of the same row for the next superblock are a cycle apart and
                                                  never on one edge. Test access to a context SRAM is refused while
                                                  RUNNING.
-ring reads while one is outstanding              The second read passes unchanged and the master sends it again.
-command FIFO full                                A write or read for this node passes unchanged.
-response FIFO full                               The core domain waits before it executes the next read or refused
-                                                 write, so no response is lost.
+ring request while a command is unfinished      The request passes unchanged and the master sends it again,
+                                                 unless the unfinished command's response, error response or
+                                                 returned read leaves in that cycle. Then the request is taken.
 coefficient write while a picture runs           Refused (table above). The tables the picture uses do not change.
 setup write after ARM, before the start          Refused (table above). The armed setup reaches its picture unchanged.
 ARM while armed                                  Accepted, with no effect.
@@ -208,7 +209,9 @@ event                            outcome
 ================================ =============================================================================
 ``rst_n`` falls                  ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` fall
                                  at once. Frames for node 5 pass unchanged from at most three ``ring_clk``
-                                 edges later. An outstanding read is returned unchanged.
+                                 edges later. A read taken and not answered is put back on the ring
+                                 unchanged, in the first slot in which no frame passes from the fourth
+                                 ``ring_clk`` edge after ``rst_n`` falls.
 first ``clk`` edge after the     ``s_axis_tready`` may rise two ``clk`` edges after ``rst_n`` rises. Beats
 release of ``rst_n``             are discarded until one with ``s_axis_tuser``.
 ``ring_rst_n`` falls             ``ring_out_valid`` falls at once. Incoming frames are dropped.

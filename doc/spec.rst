@@ -126,7 +126,7 @@ every output whose window ends beyond it. These outputs form the row's segment `
 superblock is filtered for its segment's outputs, ``LANES`` outputs a cycle in increasing ``k``, and one
 cycle never mixes input rows. At 2:1 with ``LANES`` = 2 a luma row takes 16 cycles against its eight beats and
 a chroma row eight against four, so the lanes set the rate and ``s_axis_tready`` falls for half the time. The
-last superblock of a row has two more luma outputs and one more chroma output a row.
+last superblock of a row has two more luma outputs and two more chroma outputs a row.
 
 The horizontal accumulator restarts at each row of a segment from the segment's first output, and each plane
 keeps its segment start for the next superblock column.
@@ -207,7 +207,8 @@ samples, with ``wstrb`` set for those bytes alone, and never crosses a 4 KiB bou
 the order their segments finish. ``awid`` is the plane (0 luma, 1 Cb, 2 Cr), ``awcache`` is ``0011``,
 ``awprot`` is ``000`` and ``awburst`` is INCR. The address of a burst is offered no later than its first data
 beat, and data beats follow the order of the addresses. A response with ``bresp`` other than OKAY, or with a
-``bid`` above 2, sets ``WRITE_ERROR``. Every response is counted.
+``bid`` above 2, sets ``WRITE_ERROR``. Every response is counted. At most 63 bursts of each plane await their
+write responses, and the next address of that plane waits for a response.
 
 When two output rows finish on one input row, the engine interleaves their entries. The output stage keeps at
 most two row segments open, one per row parity. The second to open is held whole (at most 34 samples, six beats)
@@ -232,7 +233,8 @@ A picture starts when all of these hold:
 * no context SRAM test access is in progress.
 
 At the start the pending copy moves to the working copy, arming is cleared, and the ``tuser`` beat is accepted
-as the picture's first beat. A picture is finished when the write response of its last burst has arrived.
+as the picture's first beat. A picture is finished once all of its input has passed the pipeline and every one
+of its bursts has had its write response.
 ``STATUS.RUNNING`` is set while any started picture is unfinished, ``STATUS.IDLE`` is its inverse, and
 ``STATUS.PICTURES`` counts finished pictures.
 
@@ -246,8 +248,9 @@ At 2:1, a superblock with its chroma gives 3,072 horizontal outputs, so it takes
 at ``LANES`` = 4, one input beat a cycle, enough for 8K at 120 pictures a second, and 1,536 at ``LANES`` = 2,
 enough for 8K at 60. ``LANES`` = 3 is in the accepted range but cannot keep the rate, because a cycle never
 mixes input rows, so a superblock would take 1,088 cycles. The last superblock of a row takes 896 cycles at
-``LANES`` = 4 and 1,664 at ``LANES`` = 2. The first superblock of a row has two luma outputs and one chroma
-output a row fewer, so it takes 1,408 cycles at ``LANES`` = 2.
+``LANES`` = 4 and 1,664 at ``LANES`` = 2. The first superblock of a row has two luma outputs and two chroma
+outputs a row fewer, so it takes 1,408 cycles at ``LANES`` = 2. These are lane cycles. At the stream port a
+single superblock can differ from them by a few cycles, and only the mean ``sb_cycles`` is bound.
 
 ``LANES`` is 2. It was chosen at trial synthesis, as the setting whose size comes nearest the planned 82,000
 placed instances. Both settings miss it:
@@ -273,15 +276,19 @@ Register ring
 
 Ring frames move one register stage per ``ring_clk`` cycle. The node registers every incoming frame and drives
 ``ring_out_*`` from that register. A frame is for this node when ``ring_in_addr[15:10]`` equals the node number,
-5. The node takes a frame for itself when it is a write or a read request, the core domain is out of reset as
-the ring domain sees it, and there is room: a write needs room in the command FIFO, and a read also needs that
-no read of this node is outstanding. Every other frame passes unchanged, so a master that gets its own request
-back knows that it was not taken and sends it again. Frames for other nodes, responses and error responses
-always pass unchanged.
+5. The node has at most one command unfinished. It takes a frame for itself when the frame is a write or a
+read request, the core domain is out of reset as the ring domain sees it, there is room in the command FIFO,
+and no command that it took earlier is unfinished, or the unfinished one finishes in that cycle. Every other
+frame passes unchanged, so a master that gets its own request back knows that it was not taken and sends it
+again. Frames for other nodes, responses and error responses always pass unchanged.
 
-A taken frame leaves an idle slot. A response from the core domain is put into the first slot in which no frame
-passes, either an idle incoming slot or the slot of a taken frame. Commands are executed in the order taken,
-and responses leave in that order.
+A read or a refused write finishes when its response or error response leaves the node. An accepted write
+finishes when the core domain has executed it, which the core reports through the response FIFO with a word
+that takes no slot. A response, an error response or a returned read (Core reset alone) leaves in the first
+slot in which no frame passes: an idle slot, or the slot of a frame for this node that is taken in the same
+cycle. Only one output can wait, and the next request for this node makes room for it, so a master that fills
+every slot with requests for this node still gets each answer within a few ``ring_clk`` cycles of the core's
+reply. Only frames for other nodes delay it, while they pass.
 
 =========== ======= ==========================================================================
 kind        code    meaning
@@ -292,8 +299,8 @@ response    2       read data for the request at ``addr``
 error       3       the request at ``addr`` was refused; ``data`` is 1 for a write and 2 for a read
 =========== ======= ==========================================================================
 
-At most one read is outstanding. A read stays outstanding in the ring domain until its response leaves the
-node.
+A write holds the node for the round trip through both crossing FIFOs, about three ``ring_clk`` cycles, so
+the writes of a master that sends them back to back mostly come back and are sent again.
 
 Resets
 ------
@@ -323,26 +330,31 @@ the tile input stage discards beats until one with ``s_axis_tuser``.
 
 While the ring domain sees the core in reset, and until the crossing FIFOs have been cleared, frames for this
 node pass unchanged. A read that was taken before the reset and whose response has not left is put back on the
-ring unchanged, as a read request, in the first idle slot, so that every read ends in a response, an error or
-its own request returned. Writes taken and not yet executed are lost, as if the reset had come after them.
-Frames that arrive six or more ``ring_clk`` rising edges after ``rst_n`` rises are taken again; earlier ones may
-pass unchanged.
+ring unchanged, as a read request, in the first slot in which no frame passes from the fourth ``ring_clk`` edge
+after ``rst_n`` falls, so that every read ends in a response, an error or its own request returned. A write
+taken and not yet executed is lost. Frames that arrive six or more
+``ring_clk`` rising edges after ``rst_n`` rises are taken again under the rules of the Register ring section;
+earlier ones may pass unchanged.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 ``ring_out_valid`` falls as ``ring_rst_n`` falls, and frames that arrive during the reset are dropped, since
 the ring master is reset with the ring. The core domain keeps running a picture undisturbed. It stops reading
-the command FIFO and writing the response FIFO while the crossing FIFOs are cleared. A command already being
-executed in the core completes, and its response is dropped.
+the command FIFO and writing the response FIFO while the crossing FIFOs are cleared. A command taken before the
+reset and not yet executed may be executed or lost. A command already being executed in the core completes,
+and its response is dropped.
 
 Crossing FIFO clearing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A carried reset is never applied asynchronously in the other domain, because its assertion could clear some
 pointer bits and not others inside a setup window, and make a FIFO look full or not empty. Each side of a
-crossing FIFO holds, doing no push or pop, while its own reset or the other domain's carried reset is asserted,
-and tells the other side so through a synchronizer. A side clears its pointers only while it holds and sees the
+crossing FIFO holds, doing no push or pop, from the first edge of its clock at which its own reset or the other
+domain's carried reset is asserted, and tells the other side so through a synchronizer. Its pushes and pops
+follow that hold register, never a reset directly, because a synchronized reset asserts between edges and could
+otherwise reach a pointer and the bits of the slot being written on different sides of an edge, so that the
+other side would read a word that was never written whole. A side clears its pointers only while it holds and sees the
 other side holding. It leaves the hold when both resets have released and it has cleared. Both sides therefore
 clear before either moves again.
 
@@ -358,13 +370,14 @@ clock        period    source                 domain
 
 The clocks are asynchronous to each other and meet only in the two crossing FIFOs and the reset synchronizers.
 Each crossing is bounded in the constraints by a maximum delay of one ``clk`` period without clock latency and
-a hold false path.
+a hold false path. So is a reset pin's path through its synchronizer's clear into the other domain's carried
+reset synchronizer.
 
 ``clk`` has one tree. The spread of register clock arrivals is reported at each corner but not bounded, since
 sign-off's slack counts the skew of every register pair, with the derates, at every corner and in both modes. A
 bound on the spread would guard nothing that slack does not. The tree is built to a skew of 40 ps, which is
-only the builder's setting. The SRAM clock pins are placed on it to arrive about 60 ps ahead of the update port
-registers at the slow corner and at least 30 ps ahead at the fast corner. With at least 45 um of spine between
+only the builder's setting. The SRAM clock pins are placed on it to arrive ahead of the update port registers, by a lead
+aimed at 70 ps (35 to 105 ps) at the slow corner and at least 30 ps at the fast corner. With at least 45 um of spine between
 a port and any bank, that meets the macros' 50 ps input hold without delay cells, and the read path gains the
 same time. Clock gates (``scl_clock_gate``, test enable on ``scan_en``) cover the coefficient tables, slot state,
 update ports, lanes and pipeline stages. The tree balances the branches behind them with the free ones. On
@@ -373,7 +386,7 @@ release 1.1's routed base the gated registers' mean arrival is 0.8 ps ahead of t
 
 Each register file's read clock and write clock have a clock gate of their own inside the SRAM wrapper
 (``u_rd_gate`` enabled by the read enable, ``u_wr_gate`` by the write enable, test enable on ``scan_en``), 96
-gates of the kit's ``ICGx1`` in all. The macros' own enable pins keep the same enables. The macro model charges
+gates in all, the kit's ``ICGx1`` in the RTL, sized to ``ICGx3`` by the clock tree stage. The macros' own enable pins keep the same enables. The macro model charges
 its clock pin energy, 1.345 pJ, on both edges of ``rclk`` and of ``wclk``, 351 mW for the 48 macros at
 1.36 GHz, while a bank is read or written in about one cycle in ten of the workload. With both pins on
 ``clk``, the register files took 408 of the block's 456 mW at the typical corner (the rest of the 408 mW is
