@@ -51,14 +51,14 @@ ci-early:
 	signoff run $(CONFIG) --early $(BUILD)/$(TOP)/3_place.def --out $(BUILD)/signoff/ci-early -j 8
 
 ci-checks:
-	$(MAKE) -f checks/checks.mk checks CHECKS="xcheck inside-bench scan-shift slvt utilization clock-skew equivalence layout-gate"
+	$(MAKE) -f checks/checks.mk checks CHECKS="xcheck inside-bench scan-shift slvt utilization clock-skew equivalence layout-gate reset-cone"
 
 # the whole sign-off from a clean checkout: the flow to GDS and the views, every sign-off check with its figures
 # written to runs/signoff.csv, and every own check; then the 1.41 GHz revision's rounds on a copy of the base, with
 # their count, SLVT and equivalence checks, and its whole sign-off. The sign-off command exits with 0 (SIGNOFF OPEN) when all that
 # fails is in signoff/pending, and the checks target passes a listed own check, so only an unlisted miss fails
 # here. Nothing is judged after a flow that failed, since the build would be stale.
-SIGNOFF_CHECKS = xcheck reset-random inside-bench scan-shift slvt utilization clock-skew equivalence layout-gate
+SIGNOFF_CHECKS = xcheck reset-random inside-bench scan-shift slvt utilization clock-skew equivalence layout-gate reset-cone
 SIGNOFF_STEPS = signoff-run signoff-checks signoff-eco
 .PHONY: signoff-flow $(SIGNOFF_STEPS)
 

@@ -49,7 +49,8 @@ SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 # the report line of a run that ended badly: $(call run_failed,NAME,LOG)
 run_failed = { echo "$(1): FAIL exit $$?, see $(2)"; exit 1; }
 
-OWN_CHECKS = xcheck reset-random inside-bench scan-shift slvt utilization clock-skew equivalence layout-gate
+OWN_CHECKS = xcheck reset-random inside-bench scan-shift slvt utilization clock-skew equivalence layout-gate \
+  reset-cone
 CHECKS = $(OWN_CHECKS)
 .PHONY: checks $(OWN_CHECKS)
 
@@ -276,5 +277,21 @@ layout-gate:
 	case "$$result" in \
 	  "layout-gate: PASS"*|"layout-gate: FAIL"*) echo "$$result" ;; \
 	  *) echo "layout-gate: FAIL exit $$status, $$(echo "$$result" | tail -1)"; status=1 ;; \
+	esac; \
+	exit $$status
+
+# registers whose combinational fan-in reaches a reset pin or an asynchronously cleared flop; none may be a pointer
+# or storage register of the crossing FIFOs
+RESET_CONE_NETLIST ?= $(SYNTH_NETLIST)
+RESET_CONE_DIR = $(CHECKS_DIR)/reset-cone
+
+reset-cone:
+	@mkdir -p $(RESET_CONE_DIR)
+	@result=$$(timeout $(CHECK_TIMEOUT) python3 checks/reset_cone.py --netlist $(RESET_CONE_NETLIST) \
+	  $(addprefix --liberty ,$(LIBERTY)) --report $(RESET_CONE_DIR)/async_fanin.txt 2>&1); status=$$?; \
+	echo "$$result" > $(RESET_CONE_DIR)/reset_cone.log; \
+	case "$$result" in \
+	  "reset-cone: PASS"*|"reset-cone: FAIL"*) echo "$$result" ;; \
+	  *) echo "reset-cone: FAIL exit $$status, $$(echo "$$result" | tail -1)"; status=1 ;; \
 	esac; \
 	exit $$status
