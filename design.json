@@ -52,7 +52,8 @@
       "+test=ring_reset +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=workload",
-      "+test=wide"
+      "+test=wide",
+      "+test=ring_full +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

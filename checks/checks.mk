@@ -146,7 +146,7 @@ reset-random:
 # the bench with its register file checks bound inside the design, every run and seed of the sign-off bench
 INSIDE_RUNS = +test=powerup +test=extreme +test=ratios@+seed=3 +test=backtoback@+seed=4 +test=axi_stall@+seed=5 \
   +test=forwarding@+seed=6 +test=core_reset@+seed=7 +test=ring_reset@+seed=8 +test=reset_sweep@+seed=9 \
-  +test=workload +test=wide
+  +test=workload +test=wide +test=ring_full@+seed=10
 INSIDE_DIR = $(CHECKS_DIR)/inside-bench
 inside-bench:
 	@mkdir -p $(INSIDE_DIR)

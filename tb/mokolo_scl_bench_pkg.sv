@@ -133,6 +133,8 @@ package mokolo_scl_bench_pkg;
     int bounces;
     realtime driven_at;
     longint taken_edge;
+    longint first_edge;
+    longint done_edge;
 
     function new(int kind, int addr, int data);
       this.kind = kind;
@@ -149,6 +151,8 @@ package mokolo_scl_bench_pkg;
       bounces = 0;
       driven_at = 0;
       taken_edge = -1;
+      first_edge = -1;
+      done_edge = -1;
     endfunction
 
     function string describe();

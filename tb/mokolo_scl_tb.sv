@@ -16,6 +16,7 @@ module mokolo_scl_tb;
   int lanes;
   bit port_checks;
   picture powerup_picture;
+  string awaited;
 
   logic clk;
   logic ring_clk;
@@ -415,6 +416,7 @@ module mokolo_scl_tb;
     int wrong;
     bit counted;
     bit complete;
+    awaited = pic.describe();
     forever begin
       for (int i = 0; i < 8 && u_slave.picture_bytes(pic.number) < pic.output_bytes(); i++) wait_ns(25.0);
       read_status(status);
@@ -437,25 +439,30 @@ module mokolo_scl_tb;
     if (status[ST_SLOT_ERROR]) fail($sformatf("picture %0d: STATUS.SLOT_ERROR is set", pic.number));
     wrong = u_slave.check_picture(pic.number);
     note($sformatf("picture %0d: %0d output samples checked, %0d wrong", pic.number, pic.output_bytes() / 2, wrong));
+    awaited = "";
   endtask
 
   // a picture whose setup breaks the rules still ends, and writes only inside the samples of its rows
-  task automatic finish_broken(picture pic);
-    longint deadline = cycle + 4 * 900 * pic.sb_cols() * pic.sb_rows() + 8000;
+  task automatic finish_broken(picture pic, longint cycles = 0);
+    longint deadline = cycle + (cycles > 0 ? cycles : 4 * 900 * pic.sb_cols() * pic.sb_rows() + 8000);
     int status;
+    awaited = pic.describe();
     do begin
       wait_ns(100.0);
       read_status(status);
     end while (status[31:16] != 16'(pictures_done + 1) && cycle < deadline);
     if (status[31:16] != 16'(pictures_done + 1))
-      fail($sformatf("picture %0d with a broken setup did not end: STATUS %08h", pic.number, status));
+      fail($sformatf("picture %0d with a broken setup did not end: STATUS %08h after %0d bytes", pic.number, status,
+                     u_slave.picture_bytes(pic.number)));
     else if (u_slave.unanswered(pic.number) > 0)
       fail($sformatf("picture %0d: counted with %0d write responses still to come", pic.number,
                      u_slave.unanswered(pic.number)));
+    else
+      note($sformatf("picture %0d with a broken setup ended after %0d bytes, STATUS %08h", pic.number,
+                     u_slave.picture_bytes(pic.number), status));
     pictures_done++;
-    note($sformatf("picture %0d with a broken setup ended after %0d bytes, STATUS %08h", pic.number,
-                   u_slave.picture_bytes(pic.number), status));
     u_slave.drop_picture(pic.number);
+    awaited = "";
   endtask
 
   task automatic wait_running();
@@ -1385,6 +1392,7 @@ module mokolo_scl_tb;
 
   task automatic test_extreme();
     picture pic;
+    picture odd_pictures[5];
     model_stats stats = new();
     int status;
 
@@ -1431,6 +1439,172 @@ module mokolo_scl_tb;
     end
     finish_picture(pic);
     expect_status(32'h0000_00FF, 32'h0000_0001, "after the extreme picture");
+
+    // heights of 64n + 1, whose last superblock row holds one luma row
+    odd_pictures[0] = odd_picture(3, 64, 65, 32, 30, 40'h00_0600_0000);
+    odd_pictures[1] = odd_picture(4, 64, 129, 32, 64, 40'h00_0610_0000);
+    odd_pictures[2] = odd_picture(5, 64, 193, 32, 96, 40'h00_0620_0000);
+    odd_pictures[3] = odd_picture(6, 128, 65, 64, 32, 40'h00_0630_0000);
+    odd_pictures[4] = odd_picture(7, 64, 65, 32, 2, 40'h00_0640_0000);
+    load_coefs("tests/cases/coef_2to1.hex", phases_of(odd_pictures[0]));
+    foreach (odd_pictures[i]) odd_height(odd_pictures[i]);
+    read_status(status);
+    if (status[ST_RUNNING] || status[31:16] != 16'(pictures_done))
+      fail($sformatf("STATUS %08h after the pictures of odd height, expected idle and %0d pictures", status,
+                     pictures_done));
+    reg_write(REG_CTRL, CTRL_CLEAR);
+    expect_status(32'h0000_00FF, 32'h0000_0001, "after CLEAR");
+  endtask
+
+  function automatic picture odd_picture(int number, int width, int height, int dst_w, int dst_h, longint base);
+    picture pic = new(number);
+    pic.src_w = width;
+    pic.src_h = height;
+    pic.dst_w = dst_w;
+    pic.dst_h = dst_h;
+    pic.broken = 1;
+    pic.seed = seed * 100 + number;
+    pic.place(base, 0);
+    return pic;
+  endfunction
+
+  // a picture that does not end within twice its superblocks' cycles at full rate is ended by a core reset, so
+  // that the run goes on to the next one
+  task automatic odd_height(picture pic);
+    model_stats stats = new();
+    int status;
+    $assertoff;
+    start_picture(pic, stats);
+    finish_broken(pic, 2 * (3072 / lanes) * pic.sb_cols() * pic.sb_rows() + 4000);
+    $asserton;
+    read_status(status);
+    if (status[ST_RUNNING]) begin
+      note($sformatf("picture %0d is still running, so a core reset ends it", pic.number));
+      u_source.clear();
+      reset_pulse(1, 0);
+      load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
+    end
+  endtask
+
+  // ring traffic with no idle slot
+  localparam int ANSWER_EDGES = 100;
+  localparam int BUSY_READS = 30;
+
+  function automatic string ring_fate(ring_request request);
+    if (request.state == REQ_TAKEN) return $sformatf("taken on edge %0d and not answered", request.taken_edge);
+    if (request.first_edge < 0) return "never sent";
+    return $sformatf("returned unchanged %0d times", request.bounces);
+  endfunction
+
+  // with three reads pending and no idle slot, each request must be answered within ANSWER_EDGES edges of its
+  // first slot (or of its posting while it has none), because the node's one unfinished command needs a round
+  // trip of a few ring_clk cycles and its output leaves in the slot of the next request taken
+  task automatic busy_reads(string what, int setup[4], int status, ring_request watched[$]);
+    int registers[6] = '{REG_ID, REG_STATUS, REG_SRC_SIZE, REG_DST_SIZE, REG_H_STEP, REG_V_STEP};
+    int values[6];
+    ring_request reads[$];
+    ring_request waiting[$];
+    longint since[$];
+    longint posted[$];
+    longint start_edge = u_ring.edge_count;
+    int answered = 0;
+    int longest = 0;
+    int returns = 0;
+    longint stall_edge = -1;
+    values[0] = ID_BASE + lanes;
+    values[1] = status;
+    foreach (setup[i]) values[2 + i] = setup[i];
+    u_ring.eager = 1;
+    while (answered < reads.size() || (stall_edge < 0 && answered < BUSY_READS)) begin
+      while (stall_edge < 0 && reads.size() < BUSY_READS && reads.size() - answered < 3) begin
+        reads.push_back(u_ring.post(KIND_READ, registers[reads.size() % 6], 0));
+        posted.push_back(u_ring.edge_count);
+      end
+      @(negedge ring_clk);
+      #0.01;
+
+      // responses in order, each with its register's value
+      while (answered < reads.size() && reads[answered].state == REQ_DONE) begin
+        ring_request read = reads[answered];
+        int index = answered % 6;
+        longint edges = read.done_edge - read.first_edge;
+        if (read.result != RES_DATA)
+          fail($sformatf("ring, %s: %s ended with outcome %0d, not a response", what, read.describe(), read.result));
+        else if (read.rdata != values[index])
+          fail($sformatf("ring, %s: read of %03h answered %08h, expected %08h", what, registers[index], read.rdata,
+                         values[index]));
+        if (stall_edge < 0 && edges > ANSWER_EDGES)
+          fail($sformatf("ring, %s: %s answered %0d ring_clk edges after its first slot, over %0d", what,
+                         read.describe(), edges, ANSWER_EDGES));
+        if (edges > longest) longest = edges;
+        returns += read.bounces;
+        answered++;
+      end
+
+      // after a stall, only the drain
+      if (stall_edge >= 0) begin
+        if (u_ring.edge_count - stall_edge > 20 * ANSWER_EDGES) begin
+          fail($sformatf("ring, %s: %0d reads still unanswered %0d edges after the stall", what,
+                         reads.size() - answered, 20 * ANSWER_EDGES));
+          break;
+        end
+        continue;
+      end
+
+      // each request answered in time
+      waiting.delete();
+      since.delete();
+      foreach (watched[i])
+        if (watched[i].state != REQ_DONE) begin
+          waiting.push_back(watched[i]);
+          since.push_back(watched[i].first_edge >= 0 ? watched[i].first_edge : start_edge);
+        end
+      for (int i = answered; i < reads.size(); i++) begin
+        waiting.push_back(reads[i]);
+        since.push_back(reads[i].first_edge >= 0 ? reads[i].first_edge : posted[i]);
+      end
+      foreach (waiting[i]) if (u_ring.edge_count - since[i] > ANSWER_EDGES) stall_edge = u_ring.edge_count;
+      if (stall_edge >= 0) begin
+        fail($sformatf("ring, %s: a request was not answered within %0d ring_clk edges of its first slot, %0d of %0d %s",
+                       what, ANSWER_EDGES, answered, BUSY_READS, "reads answered"));
+        foreach (waiting[i])
+          fail($sformatf("ring, %s: %s unanswered, %s", what, waiting[i].describe(), ring_fate(waiting[i])));
+
+        // paced frames again, so that the reads drain
+        u_ring.eager = 0;
+      end
+    end
+    u_ring.eager = 0;
+    note($sformatf("ring, %s: %0d of %0d reads answered, at most %0d ring_clk edges from first slot to response, %0d %s",
+                   what, answered, reads.size(), longest, returns, "frames returned unchanged"));
+  endtask
+
+  task automatic test_ring_full();
+    int setup[4];
+    ring_request none[$];
+    ring_request refused[$];
+    foreach (setup[i]) begin
+      setup[i] = legal_setup(i);
+      reg_write(REG_SRC_SIZE + i, setup[i]);
+    end
+    sync();
+
+    // reads alone
+    busy_reads("reads alone", setup, 1 << ST_IDLE, none);
+
+    // ARM, then a setup write that is refused, ahead of the reads
+    u_ring.eager = 1;
+    void'(u_ring.post(KIND_WRITE, REG_CTRL, CTRL_ARM));
+    refused.push_back(u_ring.post(KIND_WRITE, REG_DST_SIZE, setup[1] ^ 'h0002_0002, 1));
+    busy_reads("after a refused write", setup, (1 << ST_IDLE) | (1 << ST_ARMED) | (1 << ST_SETUP_REFUSED), refused);
+    if (refused[0].result != RES_REFUSED)
+      fail($sformatf("ring, after a refused write: the setup write after ARM ended with outcome %0d, %s",
+                     refused[0].result, "not an error response"));
+
+    // a core reset clears the armed setup
+    reset_pulse(1, 0);
+    expect_status(-1, 1 << ST_IDLE, "after the core reset");
+    reg_expect(REG_DST_SIZE, 0, "DST_SIZE after the core reset");
   endtask
 
   task automatic end_run();
@@ -1457,7 +1631,9 @@ module mokolo_scl_tb;
     limit_us = 60.0;
     if ($value$plusargs("test=%s", name) && name == "wide") limit_us = 120.0;
     #(limit_us * 1000.0);
-    fail($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
+    if (awaited != "") fail($sformatf("watchdog: the run did not end within %0.0f us, waiting for %s to end", limit_us,
+                                      awaited));
+    else fail($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
     $display("BENCH FAIL: %0d failures", failures);
     $finish;
   end
@@ -1479,6 +1655,7 @@ module mokolo_scl_tb;
     scan_en = 0;
     scan_in = '0;
     pictures_done = 0;
+    awaited = "";
     lanes = 0;
     coefs = new();
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1515,6 +1692,7 @@ module mokolo_scl_tb;
       "powerup": test_powerup();
       "extreme": test_extreme();
       "forwarding": test_forwarding();
+      "ring_full": test_ring_full();
       default: fail($sformatf("unknown test %s", test));
     endcase
     end_run();

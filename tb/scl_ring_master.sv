@@ -27,6 +27,7 @@ module scl_ring_master
   ring_request read_out;
 
   int idle_slots;
+  bit eager;
   longint edge_count;
   int edges_since_release;
   int core_reset_edges;
@@ -50,6 +51,7 @@ module scl_ring_master
     slot = null;
     read_out = null;
     idle_slots = 0;
+    eager = 0;
     edge_count = 0;
     edges_since_release = 0;
     core_reset_edges = 0;
@@ -71,6 +73,7 @@ module scl_ring_master
   function automatic void finish(ring_request request, int result);
     request.state = REQ_DONE;
     request.result = result;
+    request.done_edge = edge_count;
     if (request.uncertain) return;
     if (result == RES_ACCEPTED && request.expect_refused == 1)
       fail($sformatf("ring: %s was accepted, but the node must refuse it", request.describe()));
@@ -104,9 +107,10 @@ module scl_ring_master
       finish(request, RES_DROPPED);
       return;
     end
+    // in eager mode a returned frame goes out again in the next slot, with no idle slot for the node
     request.state = REQ_QUEUED;
     send_queue.push_front(request);
-    idle_slots = 1;
+    idle_slots = eager ? 0 : 1;
   endfunction
 
   function automatic void took(ring_request request);
@@ -270,6 +274,7 @@ module scl_ring_master
     slot = request;
     request.state = REQ_SLOT;
     request.driven_at = $realtime;
+    if (request.first_edge < 0) request.first_edge = edge_count;
     in_valid = 1;
     in_kind = 2'(request.kind);
     in_addr = 16'(request.addr);
@@ -280,19 +285,23 @@ module scl_ring_master
   always @(negedge ring_clk) begin
     bit consumed;
     ring_request next;
+    ring_request taken_now;
     if (!ring_rst_n) begin
       in_valid = 0;
     end else begin
       consumed = 0;
+      taken_now = null;
       if (slot != null) begin
         if (out_valid && int'(out_kind) == slot.kind && int'(out_addr) == slot.addr && int'(out_data) == slot.data) begin
           consumed = 1;
           bounced(slot);
         end else begin
-          took(slot);
+          taken_now = slot;
         end
         slot = null;
       end
+
+      // an output in the slot of a taken frame belongs to a command taken before it
       if (!consumed && out_valid) begin
         case (int'(out_kind))
           KIND_RESPONSE: answered(int'(out_addr), int'(out_data));
@@ -300,6 +309,7 @@ module scl_ring_master
           default: returned(int'(out_kind), int'(out_addr), int'(out_data));
         endcase
       end
+      if (taken_now != null) took(taken_now);
 
       if (read_overdue()) begin
         fail($sformatf("ring: no response to %s", read_out.describe()));
@@ -318,7 +328,7 @@ module scl_ring_master
           idle_slots--;
         end else if (send_queue.size() > 0) begin
           next = send_queue[0];
-          if (!(next.kind == KIND_READ && !next.passes && read_out != null)) begin
+          if (eager || !(next.kind == KIND_READ && !next.passes && read_out != null)) begin
             void'(send_queue.pop_front());
             drive(next);
           end
