@@ -87,7 +87,8 @@ A round
    On release 1.1's base, with the pins inside the die and signal routing from M2, two trial rounds with a raised
    aim routed 5 and 20 resizes clean at the first attempt without that method, and sign-off's frozen and routing
    checks passed on the second (record "ECO trial rounds on release 1.1's base"). Their plans took no buffer; a
-   third trial, offered buffers alone, routed its one buffer clean.
+   third trial, offered buffers alone, routed its one buffer clean. On release 1.2's base round 1 resized one
+   cell, which routed clean, and the revision's sign-off passed its frozen check at 8 of 8 items.
 5. The round is extracted as sign-off extracts it and timed again (``timing.tcl``), and ``summary.txt`` gives
    the slack before and after, the instances touched and the SLVT share.
 

@@ -65,6 +65,12 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 55  ECO round (trial)    2            +11.2      0         +9.4        n/a          0+0    16,213      ``023-eco-trial-rounds-on-release-1.1.rst``
 56  ECO round (trial)    2            +11.8      0         +9.4        n/a          0+0    16,213      ``023-eco-trial-rounds-on-release-1.1.rst``
 57  ECO round (trial)    2            +7.0       0         +9.4        n/a          0+0    16,213      ``023-eco-trial-rounds-on-release-1.1.rst``
+58  detailed route       2            +26.9      0         +9.6        2,709 edges  0+0    16,175      ``025-release-1.2-run.rst``
+59  sign-off slack       2            +23.6      0         +9.4        n/a          n/a    16,175      ``025-release-1.2-run.rst``
+60  ECO round            2            +9.7       0         +9.4        n/a          0+0    16,175      ``025-release-1.2-run.rst``
+61  whole sign-off       2            +23.6      0         +9.4        n/a          0      16,175      ``025-release-1.2-run.rst``
+62  ECO round            2            +9.7       0         +9.4        n/a          0+0    16,175      ``025-release-1.2-run.rst``
+63  whole sign-off, ECO  2            +8.7       0         +9.4        n/a          0      16,175      ``025-release-1.2-run.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ==================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
@@ -102,8 +108,13 @@ Records ``021-gated-branches-on-release-1.1.rst`` and ``022-frozen-check-retried
 Runs 55 to 57 are trial ECO rounds on the base of runs 52 to 54 with the aim raised to +20 and +35 ps, the third
 at +20 ps with buffers alone on offer, to route resizes and buffers on the base with the pins inside the die; they
 are not part of the release.
+Runs 58 to 60 are the flow of the RTL and constraints of release 1.2 in the working tree, sign-off's slack on it
+and the ECO round at 709.2 ps on that slack check's parasitics. Runs 61 to 63 are the release run of release 1.2,
+of commit b9596e9, whose base is byte for byte run 58: the base's whole sign-off (``SIGNOFF PASS``), the ECO
+round, which resized one cell, and the revision's whole sign-off (``SIGNOFF PASS``). The ECO rows give the round's
+timer after the round, on sign-off's extraction.
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares a run with. It is
 written by that command (``signoff run signoff/mokolo_scl.toml --only design,bench,size,placement,routing,power,slack
 --record``), and ``make signoff`` writes it again from each whole run. The committed file is the one that the
-second release run of release 1.1 (commit 7bc5be2, runs 52 and 54) wrote, as written.
+release run of release 1.2 (commit b9596e9, runs 61 and 63) wrote, as written.
