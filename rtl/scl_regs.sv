@@ -679,11 +679,23 @@ module scl_regs
     end
   end
 
-  // Picture control. A finished picture is counted a cycle after pic_done, in RUNNING and in
-  // PICTURES alike, so that one STATUS read never shows only half of it.
+  // Picture control. The padding of a picture's last superblocks and a superblock without outputs give no
+  // bursts, so the output stage can retire the newest picture while its input is still arriving. Such a retire
+  // is held until the pipeline is idle. A finished picture is counted a cycle later, in RUNNING and in PICTURES
+  // alike, so that one STATUS read never shows only half of it.
   logic armed_next;
   logic [2:0] unfinished_next;
   logic ctx_valid_next;
+  logic input_open;
+  logic input_open_now;
+  logic retired_early;
+  logic retire_held;
+  logic [2:0] unretired;
+  logic finish;
+
+  assign input_open_now = input_open && !pipe_idle;
+  assign retire_held = pic_done && input_open_now && (unretired == 3'd1);
+  assign finish = (pic_done && !retire_held) || (retired_early && !input_open_now);
 
   assign armed_next = !pic_start && (armed || arm_write);
   assign unfinished_next = unfinished + {2'd0, pic_start} - {2'd0, picture_finished};
@@ -697,13 +709,19 @@ module scl_regs
       picture_finished <= 1'b0;
       pictures <= 16'd0;
       pic_may_start <= 1'b0;
+      input_open <= 1'b0;
+      retired_early <= 1'b0;
+      unretired <= 3'd0;
     end else begin
       armed <= armed_next;
       unfinished <= unfinished_next;
       running <= unfinished_next != 3'd0;
-      picture_finished <= pic_done;
+      picture_finished <= finish;
       pictures <= pictures + {15'd0, picture_finished};
       pic_may_start <= armed_next && pipe_idle && psum_idle && out_addr_idle && !ctx_valid_next;
+      input_open <= pic_start || input_open_now;
+      retired_early <= retire_held || (retired_early && input_open_now);
+      unretired <= unretired + {2'd0, pic_start} - {2'd0, pic_done};
     end
   end
 
@@ -730,5 +748,8 @@ module scl_regs
   assert property (@(posedge clk) disable iff (!rst_n) pic_start |-> pic_may_start);
   assert property (@(posedge clk) disable iff (!rst_n) picture_finished |-> unfinished != 3'd0);
   assert property (@(posedge clk) disable iff (!rst_n) pic_start && !picture_finished |-> unfinished != 3'd7);
+  assert property (@(posedge clk) disable iff (!rst_n) pic_start |-> !input_open && !retired_early);
+  assert property (@(posedge clk) disable iff (!rst_n) pic_done |-> unretired != 3'd0 && !retired_early);
+  assert property (@(posedge clk) disable iff (!rst_n) pic_start |=> !pipe_idle);
 
 endmodule
