@@ -1521,6 +1521,10 @@ module mokolo_scl_tb;
     picture odd_pictures[5];
     picture paused[3];
     picture legal[3];
+    picture padded;
+    picture columnless;
+    picture rowless;
+    phase_set phases;
     model_stats stats = new();
     int status;
 
@@ -1591,6 +1595,33 @@ module mokolo_scl_tb;
     load_coefs("tests/cases/coef_2to1.hex", phases_of(paused[0], legal[0]));
     foreach (paused[i]) odd_height_paused(paused[i], legal[i], i == 0 ? 40000 : 5000);
     expect_status(32'h0000_00FF, 32'h0000_0001, "after the paused pictures of odd height");
+
+    // legal pictures whose stream pauses where no output is left to come
+    padded = picture_of(14, 128, 100, 64, 50, 40'h00_0690_0000, 0);
+    columnless = picture_of(15, 100, 22, 2, 4, 40'h00_06A0_0000, 32);
+    columnless.h_step = 'h33F56;
+    columnless.v_step = 'h542BD;
+    columnless.h_init_y = 'h270EA;
+    columnless.h_init_c = 'h08000;
+    columnless.v_init_y = 'h3EC2F;
+    columnless.v_init_c = 'h02D3E;
+    rowless = two_to_one(16, 64, 96, 40'h00_06B0_0000);
+    rowless.dst_h = 30;
+    rowless.place(40'h00_06B0_0000, 32);
+    for (int plane = 0; plane < 3; plane++) begin
+      for (int k = 0; k < columnless.plane_dst_w(plane); k++)
+        if (columnless.segment(plane, k) != 0)
+          fail($sformatf("bench: picture 15 plane %0d column %0d lies outside superblock column 0", plane, k));
+      if (last_tap_row(rowless, plane) >= (plane == 0 ? 64 : 32))
+        fail($sformatf("bench: picture 16 plane %0d has output in its last superblock row", plane));
+    end
+    phases = phases_of(padded, columnless, rowless);
+    load_coefs("tests/cases/coef_2to1.hex", phases);
+
+    // Cr row 18 of the last superblock is the first below the picture
+    stream_paused("padding pause", padded, phases, 3 * 768 + 512 + 128 + 18 * 4 + 2, 6000, 3000, 46, 50);
+    stream_paused("column pause", columnless, phases, 768, 3000, 1500, 44, 5);
+    stream_paused("row pause", rowless, phases, 768, 3000, 1500, 47, 60);
   endtask
 
   localparam int ROW_PAUSE = 6000;
@@ -1719,6 +1750,176 @@ module mokolo_scl_tb;
       reset_pulse(1, 0);
       load_coefs("tests/cases/coef_2to1.hex", phases_of(pic));
     end
+  endtask
+
+  function automatic picture picture_of(int number, int width, int height, int dst_w, int dst_h, longint base, int gap);
+    picture pic = new(number);
+    pic.src_w = width;
+    pic.src_h = height;
+    pic.dst_w = dst_w;
+    pic.dst_h = dst_h;
+    pic.seed = seed * 100 + number;
+    pic.place(base, gap);
+    return pic;
+  endfunction
+
+  // the last input row that the plane's output rows take
+  function automatic int last_tap_row(picture pic, int plane);
+    longint position = longint'(pic.plane_v_init(plane)) + longint'(pic.plane_dst_h(plane) - 1) * pic.v_step;
+    return clamp(int'(position >> 16) + 2, 0, pic.plane_src_h(plane) - 1);
+  endfunction
+
+  localparam int PAUSE_SETTLE = 3000;
+
+  // Until its last beat the picture has not had all its input, so it stays RUNNING and uncounted through the pause
+  // even once every output has its write response, and a context SRAM test write in the pause is refused.
+  task automatic stream_paused(string what, picture pic, phase_set phases, int beat, int hold, int probe, int memory,
+                               int word);
+    model_stats stats = new();
+    ring_request command;
+    longint value = {16'hA5A5, 8'(memory), 8'(word), 16'h5A5A, 8'(memory), 8'(word)};
+    int beats = 768 * pic.sb_cols() * pic.sb_rows();
+    int first_beat;
+    int status;
+    int counted;
+    int pauses;
+    int reads = 0;
+    int paused_reads = 0;
+    int finished_reads = 0;
+    int refusals = 0;
+    int wrong;
+    bit probed = 0;
+    bit sticky_missing = 0;
+    bit ended;
+    longint deadline;
+    longint last_beat;
+
+    read_status(status);
+    counted = status[31:16];
+    if (status[ST_RUNNING] || counted != pictures_done)
+      fail($sformatf("%s: STATUS %08h before picture %0d, expected idle and %0d pictures", what, status, pic.number,
+                     pictures_done));
+    pauses = u_source.pauses;
+    first_beat = u_source.beats_sent;
+    u_source.pause_beat = beat;
+    u_source.pause_cycles = hold;
+    start_picture(pic, stats);
+
+    // STATUS through the pause, and a test write once the output has drained
+    deadline = cycle + 4 * (3072 / lanes) * (beat / 768 + 1) + 20000;
+    while (u_source.pauses == pauses && !u_source.pausing && cycle < deadline) wait_ns(10.0);
+    if (!u_source.pausing)
+      fail($sformatf("%s: picture %0d: the stream never paused before beat %0d", what, pic.number, beat));
+    else if (u_source.beats_sent - first_beat != beat)
+      fail($sformatf("bench: picture %0d paused after %0d beats, not %0d", pic.number, u_source.beats_sent - first_beat,
+                     beat));
+    while (u_source.pausing) begin
+      if (!probed && cycle - u_source.pause_began >= probe) begin
+        probed = 1;
+        reg_write(REG_MT_ADDR, memory | (word << 8));
+        reg_write(REG_MT_WDATA_LO, int'(value[31:0]));
+        reg_write(REG_MT_WDATA_HI, int'(value[63:32]));
+        command = u_ring.post(KIND_WRITE, REG_MT_CMD, 2, 1);
+        sync();
+        u_ring.wait_done(command);
+        if (command.result == RES_REFUSED) refusals++;
+        else
+          fail($sformatf("%s: picture %0d: MT_CMD 2 on memory %0d word %0d, %0d cycles into the pause, %s (outcome %0d)",
+                         what, pic.number, memory, word, cycle - u_source.pause_began, "was not refused",
+                         command.result));
+      end
+      read_status(status);
+      reads++;
+
+      // judged by the beats taken, since a read can end just after the pause
+      if (u_source.beats_sent - first_beat < beats) begin
+        paused_reads++;
+        if (status[31:16] != 16'(counted) || !status[ST_RUNNING]) begin
+          if (finished_reads == 0)
+            fail($sformatf("%s: picture %0d: STATUS %08h %0d cycles into the pause before beat %0d, %0d pictures %s",
+                           what, pic.number, status, cycle - u_source.pause_began, beat, counted,
+                           "before it, expected RUNNING and no picture more"));
+          finished_reads++;
+        end
+        if (refusals > 0 && !status[ST_MTEST_REFUSED] && !sticky_missing) begin
+          sticky_missing = 1;
+          fail($sformatf("%s: picture %0d: STATUS %08h after the refused test write, MTEST_REFUSED clear", what,
+                         pic.number, status));
+        end
+      end
+      wait_ns(200.0);
+    end
+    if (!probed) fail($sformatf("%s: picture %0d: the pause ended before the test write", what, pic.number));
+    note($sformatf("%s: picture %0d: %0d STATUS reads in the %0d-cycle pause before beat %0d, %0d %s, %0d of %0d %s",
+                   what, pic.number, paused_reads, hold, beat, finished_reads, "showing it finished", refusals,
+                   int'(probed), "context SRAM test writes refused"));
+
+    // ends once after its last beat
+    deadline = cycle + 4 * (3072 / lanes) * pic.sb_cols() * pic.sb_rows() + 20000;
+    while ((u_source.busy || u_source.queue.size() > 0) && cycle < deadline) wait_ns(10.0);
+    if (u_source.busy)
+      fail($sformatf("%s: picture %0d: the stream stopped after %0d of its %0d beats", what, pic.number,
+                     u_source.beats_sent - first_beat, beats));
+    last_beat = u_source.last_beat_cycle;
+    deadline = cycle + 2 * (3072 / lanes) * pic.sb_cols() + 4000;
+    do begin
+      wait_ns(100.0);
+      read_status(status);
+      reads++;
+    end while (status[31:16] == 16'(counted) && cycle < deadline);
+    ended = status[31:16] != 16'(counted);
+    if (!ended)
+      fail($sformatf("%s: picture %0d did not end within %0d cycles of its last beat: STATUS %08h after %0d bytes", what,
+                     pic.number, cycle - last_beat, status, u_slave.picture_bytes(pic.number)));
+    else if (status[31:16] != 16'(counted + 1) || status[ST_RUNNING])
+      fail($sformatf("%s: picture %0d: STATUS %08h as it ended, %0d pictures before it, expected one more and idle",
+                     what, pic.number, status, counted));
+    else if (u_slave.picture_bytes(pic.number) < pic.output_bytes())
+      fail($sformatf("%s: picture %0d: counted with %0d of %0d output bytes written", what, pic.number,
+                     u_slave.picture_bytes(pic.number), pic.output_bytes()));
+    else if (u_slave.unanswered(pic.number) > 0)
+      fail($sformatf("%s: picture %0d: counted with %0d write responses still to come", what, pic.number,
+                     u_slave.unanswered(pic.number)));
+    else if (finished_reads > 0)
+      note($sformatf("%s: picture %0d was counted before its last beat, STATUS %08h %0d cycles after it", what,
+                     pic.number, status, cycle - last_beat));
+    else
+      note($sformatf("%s: picture %0d ended %0d cycles after its last beat, STATUS %08h", what, pic.number,
+                     cycle - last_beat, status));
+
+    // and stays ended
+    if (ended) begin
+      while (cycle < last_beat + PAUSE_SETTLE) begin
+        wait_ns(500.0);
+        read_status(status);
+        reads++;
+        if (status[31:16] != 16'(counted + 1) || status[ST_RUNNING]) begin
+          fail($sformatf("%s: picture %0d: STATUS %08h %0d cycles after its last beat, %0d pictures before it", what,
+                         pic.number, status, cycle - last_beat, counted));
+          break;
+        end
+      end
+      pictures_done = status[31:16];
+    end
+    if (status[ST_SLOT_ERROR]) fail($sformatf("%s: picture %0d: STATUS.SLOT_ERROR is set", what, pic.number));
+    wrong = u_slave.check_picture(pic.number);
+    note($sformatf("%s: picture %0d: %0d output samples checked, %0d wrong, %0d STATUS reads in all", what, pic.number,
+                   pic.output_bytes() / 2, wrong, reads));
+    u_source.pause_beat = -1;
+    u_source.pause_cycles = 0;
+    if (!ended || status[ST_RUNNING]) begin
+      note($sformatf("picture %0d is still running, so a core reset ends it", pic.number));
+      u_source.clear();
+      reset_pulse(1, 0);
+      load_coefs("tests/cases/coef_2to1.hex", phases);
+      return;
+    end
+
+    // the refusal is the only sticky bit
+    expect_status(32'h0000_00FF, (1 << ST_IDLE) | (1 << ST_MTEST_REFUSED), $sformatf("%s: after picture %0d", what,
+                                                                                      pic.number));
+    reg_write(REG_CTRL, CTRL_CLEAR);
+    expect_status(32'h0000_00FF, 1 << ST_IDLE, $sformatf("%s: after CLEAR", what));
   endtask
 
   // ring traffic with no idle slot

@@ -18,6 +18,8 @@ module scl_stream_source
   int junk_beats;
   bit junk_padding;
   int row_pause;
+  int pause_beat;
+  int pause_cycles;
   rng random;
 
   longint cycle;
@@ -31,6 +33,7 @@ module scl_stream_source
   longint last_beat_cycle;
   bit pausing;
   int pauses;
+  longint pause_began;
   bit busy;
 
   initial begin
@@ -38,6 +41,8 @@ module scl_stream_source
     junk_beats = 0;
     junk_padding = 1;
     row_pause = 0;
+    pause_beat = -1;
+    pause_cycles = 0;
     random = new(2);
     cycle = 0;
     pictures_sent = 0;
@@ -47,6 +52,7 @@ module scl_stream_source
     last_beat_cycle = 0;
     pausing = 0;
     pauses = 0;
+    pause_began = 0;
     busy = 0;
     tvalid = 0;
     tdata = 0;
@@ -119,6 +125,16 @@ module scl_stream_source
     end while (random.chance(gap_percent));
   endtask
 
+  task automatic pause(int cycles, output bit aborted);
+    put(0, tdata, 0, 0);
+    pausing = 1;
+    pause_began = cycle;
+    for (int i = 0; i < cycles && rst_n; i++) @(posedge clk);
+    pausing = 0;
+    pauses++;
+    aborted = !rst_n;
+  endtask
+
   task automatic send(picture pic);
     bit accepted;
     bit aborted;
@@ -134,6 +150,15 @@ module scl_stream_source
     for (int m = 0; m < pic.sb_rows(); m++) begin
       for (int n = 0; n < pic.sb_cols(); n++) begin
         for (int b = 0; b < 768; b++) begin
+          // tvalid low before a chosen beat of the picture
+          if (pause_cycles > 0 && (m * pic.sb_cols() + n) * 768 + b == pause_beat) begin
+            pause(pause_cycles, aborted);
+            if (aborted) begin
+              pictures_aborted++;
+              return;
+            end
+          end
+
           gap(aborted);
           if (aborted) begin
             pictures_aborted++;
@@ -158,12 +183,8 @@ module scl_stream_source
 
       // tvalid low between superblock rows
       if (row_pause > 0 && m < pic.sb_rows() - 1) begin
-        put(0, tdata, 0, 0);
-        pausing = 1;
-        for (int i = 0; i < row_pause && rst_n; i++) @(posedge clk);
-        pausing = 0;
-        pauses++;
-        if (!rst_n) begin
+        pause(row_pause, aborted);
+        if (aborted) begin
           pictures_aborted++;
           return;
         end
