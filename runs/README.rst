@@ -83,6 +83,9 @@ run stage reached        lanes        WNS (ps)   TNS (ps)  hold (ps)   overflow 
 73  detailed route       2            +29.1      0         +9.8        3,227 edges  0+0    16,158      ``028-picture-finish-after-input.rst``
 74  sign-off slack       2            +36.1      0         +9.7        n/a          n/a    16,158      ``028-picture-finish-after-input.rst``
 75  ECO round            2            +10.1      0         +9.7        n/a          n/a    16,158      ``028-picture-finish-after-input.rst``
+76  whole sign-off       2            +36.1      0         +9.7        n/a          0      16,158      ``029-release-1.4-run.rst``
+77  ECO round            2            +10.1      0         +9.7        n/a          n/a    16,158      ``029-release-1.4-run.rst``
+78  whole sign-off, ECO  2            +10.0      0         +9.7        n/a          0      16,158      ``029-release-1.4-run.rst``
 === ==================== ============ ========== ========= =========== ============ ====== =========== ======================================================
 
 Area is the synthesized cell area without macros (13,296 um2 more). Run 8 has no router violation but 11 open
@@ -131,9 +134,11 @@ same with the tree builder's 50 um bound. Runs 70 to 72 are the release run of r
 whose base is byte for byte run 67: the base's whole sign-off (``SIGNOFF PASS``), the ECO round, which changed
 nothing, and the revision's whole sign-off (``SIGNOFF OPEN``, frozen).
 Runs 73 to 75 are the flow of the RTL of the picture-finish mend in the working tree, sign-off's slack on it and
-the ECO round at 709.2 ps on that check's parasitics.
+the ECO round at 709.2 ps on that check's parasitics. Runs 76 to 78 are the release run of release 1.4, of commit
+5922535, whose base is byte for byte run 73: the base's whole sign-off (``SIGNOFF PASS``), the ECO round, which
+changed nothing, and the revision's whole sign-off (``SIGNOFF OPEN``, frozen).
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares a run with. It is
 written by that command (``signoff run signoff/mokolo_scl.toml --only design,bench,size,placement,routing,power,slack
 --record``), and ``make signoff`` writes it again from each whole run. The committed file is the one that the
-release run of release 1.3 (commit c7b8007, runs 70 and 72) wrote, as written.
+release run of release 1.4 (commit 5922535, runs 76 and 78) wrote, as written.
