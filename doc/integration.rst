@@ -113,7 +113,9 @@ core) 121.8 mW and 1.70% on VDD and 1.54% on VSS, that of release 1.1's first ru
 1.75% on VDD and 1.55% on VSS, that of release 1.1 (commit 7bc5be2, signal routing from M2) 131.5 mW and 1.68%
 on VDD and 1.59% on VSS, that of release 1.2 (commit b9596e9) 118.2 mW and 1.57% on VDD and 1.62% on VSS, with
 120.4 mW and 1.60% and 1.65% for the revision at 709.2 ps, and that of release 1.3 (commit c7b8007) 119.2 mW and
-1.62% on VDD and 1.59% on VSS, with 121.5 mW and 1.65% and 1.62% for the revision at 709.2 ps.
+1.62% on VDD and 1.59% on VSS, with 121.5 mW and 1.65% and 1.62% for the revision at 709.2 ps, and that of
+release 1.4 (commit 5922535) 122.3 mW and 1.63% on VDD and 1.75% on VSS, with 124.6 mW and 1.66% and
+1.79% for the revision at 709.2 ps.
 
 Revisions
 ---------
@@ -123,9 +125,9 @@ grid, clock tree and logic, so the top's placement, supply, clock and reset plan
 period and the port budgets that follow it change (40% and 50% of 709.2 ps, 283.7 and 354.6 ps). The pin
 geometry above is that of both revisions from release 1.1 on.
 
-From release 1.1 the base is built for the revision's period (specification, ECO revision). In release 1.3, as
-in release 1.1, round 1 found no path under its aim and kept the base's layout, so the revision's layout, GDS,
-netlist, SPEF and LEF are the base's, and its Liberty views and SDC differ by the period alone. In release 1.2
+From release 1.1 the base is built for the revision's period (specification, ECO revision). In releases 1.4
+and 1.3, as in release 1.1, round 1 found no path under its aim and kept the base's layout, so the revision's
+layout, GDS, netlist, SPEF and LEF are the base's, and its Liberty views and SDC differ by the period alone. In release 1.2
 round 1 resized one cell, so the revision's layout, GDS, netlist and SPEF differed from the base's in that cell
 and its wires. In release 1.0 round 1 changed the threshold of 87 cells and left setup
 5.1 ps short at 709.2 ps at the slow corner on two internal endpoints of the vertical filter, and its pins stood

@@ -381,8 +381,8 @@ aimed at 70 ps (35 to 105 ps) at the slow corner and at least 30 ps at the fast 
 a port and any bank, that meets the macros' 50 ps input hold without delay cells, and the read path gains the
 same time. Clock gates (``scl_clock_gate``, test enable on ``scan_en``) cover the coefficient tables, slot state,
 update ports, lanes and pipeline stages. The tree balances the branches behind them with the free ones. On
-release 1.3's routed base the gated registers' mean arrival is 2.5 ps ahead of the free branches' at SS and
-0.4 ps ahead at FF, and the gates' own mean arrivals spread over 28.3 ps, within the 38.8 ps of all registers,
+release 1.4's routed base the gated registers' mean arrival is 2.8 ps ahead of the free branches' at SS and
+0.6 ps behind at FF, and the gates' own mean arrivals spread over 24.4 ps, within the 32.7 ps of all registers,
 at SS.
 
 Each register file's read clock and write clock have a clock gate of their own inside the SRAM wrapper
@@ -528,16 +528,16 @@ and no cell count (111,150 placed standard cells against 111,401), and the cells
 against 20,583 um2). Its cost is wiring. The repair's buffers filled the strip between the keep-out and the
 southern bank row, through which every wire to the banks under the keep-out must pass, and the router could not
 close there. That strip has no rows (Floorplan). With signal routing from M2 (run record "V0 cuts under pin
-arms") and the RTL of release 1.3 the share is 21.7% of 111,488 cells (20,651 um2), with 10.3 points of the cap
+arms") and the RTL of release 1.4 the share is 21.9% of 115,140 cells (20,960 um2), with 10.1 points of the cap
 to spare.
 
 The revision's rounds need no threshold swaps on this base, so its SLVT share is the base's. On release 1.0's
 base round 1 took 87 swaps, 0.08 points of the share.
 
-The margin holds on the flow's own extraction, which read +29.1 ps at 735.3 ps on release 1.3's base.
-Sign-off's extraction reads the base at +30.9 ps, on an input port path, and at 709.2 ps round 1 finds no path
-under its aim of +3 ps (+6.0 ps at worst), so it keeps the base's layout as the revision's, with an instance
-count of 0, and the revision's sign-off reads +5.8 ps at SS, on a path from a bank's read data. Sign-off's
+The margin holds on the flow's own extraction, which read +29.1 ps at 735.3 ps on release 1.4's base.
+Sign-off's extraction reads the base at +36.1 ps, on a path of the output stage's address arithmetic, and at
+709.2 ps round 1 finds no path under its aim of +3 ps (+10.1 ps at worst), so it keeps the base's layout as the
+revision's, with an instance count of 0, and the revision's sign-off reads +10.0 ps at SS, on the same path. Sign-off's
 frozen check cannot judge such a revision, since its start is the final layout itself. The round's timer counts the port budgets as sign-off does (ECO revision, Port
 budgets).
 

@@ -89,7 +89,8 @@ A round
    checks passed on the second (record "ECO trial rounds on release 1.1's base"). Their plans took no buffer; a
    third trial, offered buffers alone, routed its one buffer clean. On release 1.2's base round 1 resized one
    cell, which routed clean, and the revision's sign-off passed its frozen check at 8 of 8 items. On release
-   1.3's base round 1 found no path under its aim (+6.0 ps at worst) and made no edit.
+   1.3's base round 1 found no path under its aim (+6.0 ps at worst) and made no edit, and on release 1.4's base
+   likewise (+10.1 ps at worst).
 5. The round is extracted as sign-off extracts it and timed again (``timing.tcl``), and ``summary.txt`` gives
    the slack before and after, the instances touched and the SLVT share.
 
